@@ -289,22 +289,22 @@ access is a 32-bit word. Writes use ``apb_pstrb``: bytes that are not strobed
 keep their stored value. Unlisted addresses read 0 and ignore writes. The
 registers are listed in the following table.
 
-============== ============= ==== ========= =============================================
-Address        Name          Type Reset     Content
-============== ============= ==== ========= =============================================
+============== ============= ==== ========== =============================================
+Address        Name          Type Reset      Content
+============== ============= ==== ========== =============================================
 0x000          ID            RO   0x4D460001 identification
-0x004          STATUS        RO   see text  [0] core up, [1] stream open, [31:16] CFG_PENDING
-0x008          SNAPSHOT      RO   0         [15:0] CTX_BUSY; a read takes a new snapshot
-0x040 + 8k     STEPS(k)      RO   0         steps of engine ``k`` at the last snapshot
-0x044 + 8k     CYCLES(k)     RO   0         busy cycles of engine ``k`` at the last snapshot
-0x100 + 32c    CTX_CTRL(c)   RW   0x1       [0] enable of context ``c``
-0x104 + 32c    WINDOW(c)     RW   7168      [12:0] window, 1 to 7,168
-0x108 + 32c    DEPTH(c)      RW   16        [4:0] search depth, 1 to 16
-0x10C + 32c    TARGET(c)     RW   64        [6:0] target length, 4 to 64
-0x110 + 32c    REP0(c)       RW   1         [12:0] initial repeat offset 0, 1 to 8,191
-0x114 + 32c    REP1(c)       RW   4         [12:0] initial repeat offset 1, 1 to 8,191
-0x118 + 32c    REP2(c)       RW   8         [12:0] initial repeat offset 2, 1 to 8,191
-============== ============= ==== ========= =============================================
+0x004          STATUS        RO   0          [0] core up, [1] stream open, [31:16] CFG_PENDING
+0x008          SNAPSHOT      RO   0          [15:0] CTX_BUSY; a read takes a new snapshot
+0x040 + 8k     STEPS(k)      RO   0          steps of engine ``k`` at the last snapshot
+0x044 + 8k     CYCLES(k)     RO   0          busy cycles of engine ``k`` at the last snapshot
+0x100 + 32c    CTX_CTRL(c)   RW   0x1        [0] enable of context ``c``
+0x104 + 32c    WINDOW(c)     RW   7168       [12:0] window, 1 to 7,168
+0x108 + 32c    DEPTH(c)      RW   16         [4:0] search depth, 1 to 16
+0x10C + 32c    TARGET(c)     RW   64         [6:0] target length, 4 to 64
+0x110 + 32c    REP0(c)       RW   1          [12:0] initial repeat offset 0, 1 to 8,191
+0x114 + 32c    REP1(c)       RW   4          [12:0] initial repeat offset 1, 1 to 8,191
+0x118 + 32c    REP2(c)       RW   8          [12:0] initial repeat offset 2, 1 to 8,191
+============== ============= ==== ========== =============================================
 
 5.1 Saturation
 --------------

@@ -1,0 +1,396 @@
+.. ==========================================================================
+.. plan.rst : specification and implementation plan of Altmuhl-MF
+.. ==========================================================================
+
+==================================
+Altmuhl-MF design specification
+==================================
+
+Altmuhl-MF is the binary-tree match finder of a Zstandard high-ratio
+compression accelerator. It takes jobs for 16 independent compression
+contexts from the input DMA, inserts every position of every job into a
+binary tree per context, and sends the match candidates of each position to
+the optimal parser. The die holds two such blocks. This document is the
+specification of one block: its operation, memories, pipeline, top level,
+floorplan, clocks and power, with the sizes and margins derived. The ports,
+registers and records are specified in the interface specification, which
+is the reference for verification.
+
+1. Organisation
+===============
+
+The block is built in two levels in ASAP7 at 1.2 GHz. The levels are listed
+in the following table.
+
+=========== ============== ======================================================= ============
+Level       Module         Contents                                                Planned cells
+=========== ============== ======================================================= ============
+Top         ``altmuhl_mf`` distributor, merger, APB register file, crossings,      35,000 own
+                           reset synchronizers, four engine instances
+Partition   ``mf_engine``  stager, four walkers, four compare datapaths, bank      60,000
+                           arbiter and crossbar, packer, 18 SRAMs
+=========== ============== ======================================================= ============
+
+The engine instances are ``u_engine0`` to ``u_engine3``. Engine ``k`` serves
+contexts ``4k`` to ``4k+3``, so TDEST[3:2] selects the engine and TDEST[1:0]
+the local context. The partition is hardened once and placed four times, two
+copies mirrored.
+
+The compare width ``COMPARE_BYTES`` is the sizing parameter (16 planned, 8 to
+32 accepted). It is set in the ``mf_engine`` source and never overridden at
+instantiation, because the hardened block is built from its default.
+
+2. Operation
+============
+
+2.1 Jobs
+--------
+
+A job is one AXI4-Stream packet for one context. Its first byte lies at a
+position that is a multiple of 32, since every beat occupies 32 positions of
+its context. The matching rules are given exactly in section 3 of the
+interface specification. In short, every position ``p`` of a job with at
+least four bytes left is inserted in its context's tree, in order, as the
+binary-tree match finder of the reference encoder does:
+
+1. The stager hashes the four bytes at ``p`` to 10 bits, reads the head word,
+   writes ``p`` into its slot and returns the old head to the walker.
+2. The walker tests the three repeat offsets. A test continues like a tree
+   node while all compared bytes match.
+3. The walker walks the tree from the old head. Each step compares
+   ``COMPARE_BYTES`` bytes at ``cand + len`` and ``p + len``. The first
+   mismatching byte gives both the new common length and the direction, as in
+   the byte comparator of Le and Prasanna, "A Memory-Efficient and Modular
+   Approach for Large-Scale String Pattern Matching", section 7.2.
+4. Each step re-links one child pointer and follows the other. The walk ends
+   at the search depth, at a candidate beyond the window or before the job
+   start, or at the length limit. The open pointers are then written as null.
+5. Every match of at least four bytes that is longer than all earlier ones is
+   recorded, the seven longest are kept, and one record per position with a
+   match is sent, followed by one job-end record per job.
+
+Distances and the job start are judged with a saturating count of positions
+since the job start, never by comparing 16-bit positions, so a job longer
+than 65,536 bytes behaves like a short one. The repeat offsets follow the
+engine's own greedy parse with the update rule of the interface specification,
+section 3.8.
+
+2.2 Configuration and job start
+-------------------------------
+
+A job takes its context's configuration when the walker starts its first
+position. Jobs can queue in history behind a running job, so a configuration
+written while a context holds queued jobs applies to the first job that the
+walker has not yet started. The register file shows ``CFG_PENDING`` per
+context until the core has taken a write, and the snapshot shows
+``CTX_BUSY`` per context, so software can tell when a new configuration will
+reach a particular job. A job that starts while its context is disabled is
+read and discarded, its credit is returned, and it gets one job-end record, so
+the parser never waits for a job that has vanished. The enable bit resets to
+1.
+
+3. Memories
+===========
+
+Every SRAM is ``fakeram_256x128``: 256 words of 128 bits, one port, no write
+mask, 16.72 x 84 um, pins on the west edge in M4, and a typical timing view
+only. Each sits in a wrapper (``mf_sram``) that turns the enable off in test
+mode and registers the read word at the macro. The wrapper has no input
+register, because the macro samples its own inputs at the clock edge.
+
+The mapping per partition is given in the following table. Positions are
+16-bit counters per context.
+
+========== ========= ======================================= ===================================================
+Memory     Macros    Word                                    Bank and row
+========== ========= ======================================= ===================================================
+History    hist0-7   16 bytes                                ``a = p[12:0]``, ``w = a[12:4]``, bank ``w[2:0]``,
+                                                             row ``{ctx, w[8:3]}``
+Links      link0-7   four nodes of two 16-bit links          ``n = p[10:0]``, bank ``n[4:2]``, row
+                                                             ``{ctx, n[10:5]}``, slot ``n[1:0]``
+Heads      head0-1   eight 16-bit heads                      hash ``h[9:0]``, bank ``ctx[1]``, row
+                                                             ``{ctx[0], h[9:3]}``, slot ``h[2:0]``
+========== ========= ======================================= ===================================================
+
+Each context has 8 KB of history (512 words), 2,048 link nodes and 1,024
+heads. The sizes follow from the macro count: 8 history banks of 256 rows
+hold 4 contexts of 64 rows of 8 words, and 8 link banks hold 4 contexts of 64
+rows of 4 nodes in 8 banks.
+
+3.1 History window and credit
+-----------------------------
+
+The window register is at most 7,168 bytes. The remaining 1,024 bytes of each
+context's history (32 beats) hold the beats that the walker has not yet
+searched. A beat may be written at position ``W`` only when
+``W + 32 <= P + 1024``, where ``P`` is the walker's position rounded down to
+a beat, because writing ``W`` overwrites ``W - 8192`` and the oldest byte that
+a repeat test can still read is ``P - 7168``. This is the credit of 32 beats
+per context that the distributor keeps at the south port.
+
+A candidate window of ``COMPARE_BYTES`` bytes touches two consecutive words
+(three at 32 bytes), which lie in different banks, so it completes in one
+access. Each history bank rotates its word by the request's byte offset and
+returns only its part of the window, so the return path and the compare scale
+with ``COMPARE_BYTES``. The current position's bytes come from a buffer of
+eight 16-byte words in each walker, refilled from history as ``p`` advances.
+The largest compare reaches ``p + 63 + 16``, which is at most 95 bytes beyond
+the word that holds ``p``, so six of the eight words are in use and two are
+being refilled. A step therefore reads only the candidate's words and never
+conflicts with itself.
+
+3.2 Read-modify-write hazards
+-----------------------------
+
+A link or head update rewrites a whole word, because the macros have no write
+mask. Only the owning walker writes a context's link words and only the
+stager writes heads, so each hazard has one owner.
+
+- Each walker keeps a buffer of open link words: the word of ``p``, and the
+  words that hold the open smaller and larger pointers. Every link read checks
+  it first and every write merges into it, so two updates to one word are
+  never lost.
+- The stager forwards a head word that it is still writing to the next read
+  of the same word.
+- After a core reset the stager writes an invalid value (``0xF800``, which is
+  position 0 less 2,048) into every head, 256 cycles with both head macros at
+  once, before any beat is accepted.
+- Heads can alias after 65,536 positions, so the stager also sweeps each
+  context's heads in the background, one word every 256 positions. A head
+  whose distance from the walker, modulo 65,536, lies between 4,096 and
+  61,439 is replaced by the walker's position less 2,048. A full sweep takes
+  128 x 256 = 32,768 positions, so every head is replaced before its age
+  reaches 4,096 + 32,768 = 36,864 positions, well before it could alias at
+  65,536.
+- Links need no sweep. A node is followed only while it lies within 2,047
+  positions of ``p``, and its links were written by a walker within 2,047
+  positions of the node, so a link value is never more than 4,095 positions
+  old when it is read.
+
+4. Engine pipeline
+==================
+
+4.1 Step loop
+-------------
+
+The bank arbiter serves the four walkers and the stager at each of the 16
+history and link macros. The stager owns the two head macros. The crossbar
+returns read data by a tag that follows the grant. The step loop is planned
+at seven cycles against the bound of eight, as the following table shows.
+
+===== ========= ================================================================
+Cycle Stage     Work
+===== ========= ================================================================
+0     issue     next candidate and length, link and history addresses
+1     grant     arbitration and crossbar, the macro samples address and enable
+2     read      SRAM access (218 ps typical, 240 ps derated), word registered
+3     return    history banks rotate their part of the window, return bus
+4     compare   byte equality of ``COMPARE_BYTES`` lanes
+5     order     first mismatch, order byte, new common length
+6     decide    direction, re-link write, next candidate, match record
+===== ========= ================================================================
+
+The grant stage carries about 120 ps of arbitration and selection and up to
+300 um of wire to the macro. Its mux and wire delay also cover the macro's
+hold requirement of about 50 ps.
+
+4.2 Arbitration
+---------------
+
+One rotating priority order over the four walkers is shared by all history
+and link banks in each cycle, and a walker is granted only when it wins every
+bank that its request needs. The first walker in the order therefore always
+completes, so two walkers that need the same two banks cannot hold each other
+off. The stager's history write takes its two banks first, so a beat is
+written in the cycle after it reaches the stager, and the walkers retry.
+
+4.3 Throughput
+--------------
+
+At seven cycles a step, four walkers reach 4/7 = 0.57 steps a cycle when no
+conflicts occur. The target is 0.40 steps a cycle per partition on the
+throughput workload, which leaves 30% of the cycles for bank conflicts between
+walkers and for the work between positions. The reference model estimates
+the conflicts (``model/throughput.py``), and the testbench measures the
+figure on the RTL (``FIGURE steps_per_kcycle``).
+
+5. Top level
+============
+
+5.1 Distributor
+---------------
+
+The distributor registers the ingress stream at the south edge, converts
+TKEEP to a byte count, decodes TDEST at the foot of the spine and carries each
+beat up the spine to the spine-side edge of its engine. It keeps the credit
+counter of every context (section 3.1) and drives ``s_axis_ctx_ready``.
+
+The bit of a context is registered and is high while its credit is at least
+8 beats. A source that reacts within four cycles can send at most five beats
+after the last cycle in which it saw the bit high, plus one for the register
+between the counter and the port, so 6 beats can arrive against a credit of
+at least 8. Every stage uses a registered ready.
+
+5.2 Merger
+----------
+
+The merger takes records from the four engines round-robin, keeps each
+context's records in order, writes the engine number into context bits 3:2
+and TDEST, and registers the records at the south edge.
+
+5.3 Latency budgets
+-------------------
+
+The latency budgets are counted in core cycles, as the following table shows.
+
+=========================================== ============================================================== ======= =====
+Path                                        Stages                                                         Planned Bound
+=========================================== ============================================================== ======= =====
+Ingress beat to history write               port register, spine foot, spine stage (north row), engine     6       8
+                                            input, stager, write at the macro
+Record leaving an engine to the south edge  spine stage, spine stage (north row), merger, merger output,   5       6
+                                            port register
+=========================================== ============================================================== ======= =====
+
+5.4 Register file and crossings
+-------------------------------
+
+The APB register file runs on ``apb_clk`` and holds the configuration of
+every context and the snapshot of core status (interface specification,
+section 5). Configuration crosses to the core by a level request and
+acknowledge per context, with the data held stable until the core has taken
+it. Status comes back through a snapshot handshake. Every crossing uses a
+two-flop synchronizer (``mf_sync``) on the request or acknowledge, and the
+multi-bit data is held while it is sampled.
+
+5.5 Resets
+----------
+
+Each domain has its own reset synchronizer in the top. A core reset aborts
+every job, drops buffered beats and records and clears the head tables, and
+the register file then sends every context's configuration again. The stream
+stays closed until the heads are cleared and every context has taken its
+configuration. An APB reset returns the registers to their reset values,
+which are then sent to the core and apply from each context's next job. After
+an APB reset the register file waits for every acknowledge to be low before it
+starts a request, so an acknowledge of an interrupted handshake is never taken
+for a new one. Functional flops use synchronous reset, because no ASAP7 scan
+flop has an asynchronous one.
+
+6. Interfaces
+=============
+
+The ports, registers and records are specified in the interface
+specification. Both streams use the south edge, ingress then egress from west
+to east, each in ascending bit order with its sideband alongside, with
+``clk`` and ``rst_n`` between the streams. APB and scan pins use the west
+edge. Every engine port is registered inside the engine and lies on its
+spine-side edge, which is east for ``u_engine0`` and ``u_engine2`` (R0) and
+west for the mirrored ``u_engine1`` and ``u_engine3`` (MY). One set of engine
+port budgets (``signoff/mf_engine.toml``) therefore serves all four
+placements.
+
+7. Clocks, modes and scan
+=========================
+
+The SDC clocks and modes are given in the following table.
+
+====== ============= ============ ==================================
+Mode   Clock         Port         Period
+====== ============= ============ ==================================
+func   ``core_clk``  ``clk``      0.8333 ns
+func   ``apb_clk``   ``apb_pclk`` 5.0 ns, asynchronous to core_clk
+shift  both          both         10.0 ns
+====== ============= ============ ==================================
+
+Uncertainty is 25 ps for setup and 8 ps for hold, with 5% OCV, and 10% on the
+SRAM, which has only a typical view. Crossings between the two clocks are
+bounded with ``set_max_delay -ignore_clock_latency`` and have no hold check.
+
+The core clock enters at the foot of the spine and runs up it as a trunk to a
+clock pin on each engine's spine-side edge. Each engine's tree is built to an
+insertion budget of 300 ps at the slow corner, the same for all four copies.
+The top's tree reaches each engine's clock pin earlier than its own spine
+registers by the latency that the engine's timing views give at each corner,
+so the registered engine ports see little skew. The engine keeps 5 ps of hold
+margin of its own, because flat timing reads hold inside a block 4 to 6 ps
+worse than the block alone.
+
+Scan is full scan with chains per clock domain and no lockup latches: eight
+chains per engine, four in the top's core domain and one in the APB domain,
+37 in all. In ``shift`` mode ``scan_en`` and ``test_mode`` are 1, clock gates
+pass the clock, SRAM enables are off and the reset synchronizers are
+bypassed.
+
+8. Floorplan
+============
+
+8.1 Engine
+----------
+
+The engine's area at the planned 62% utilization is derived in the following
+table. The cell area is the estimate of the plan and is replaced by the
+synthesized figure in ``runs/``.
+
+================================= ===================================
+Item                              Area
+================================= ===================================
+18 macros of 16.72 x 84 um        25,281 um2
+Standard cells (estimate)         8,200 um2
+Sum                               33,481 um2
+Core at 62%                       54,000 um2, for example 270 x 200 um
+================================= ===================================
+
+The macros stand in a north row and a south row of nine. History banks fill
+one row and link banks the other, and the head banks stand nearest the
+spine-side edge beside the stager. Macros are paired back to back, one R0 and
+one MY, so that each pin channel serves two macros. Two 84 um rows in a
+200 um engine leave a band of about 30 um, which holds only the arbiters, the
+macro-side read registers and the return bus. The walkers, compare
+datapaths, stager and packer fill the full-height region on the spine side.
+No region is placed above 65% density.
+
+8.2 Top
+-------
+
+The die is derived from the engine outline, as the following table shows.
+
+=============================== ============================================
+Item                            Size
+=============================== ============================================
+Width                           2 x 270 um engines + 100 um spine + margins = 660 um
+Height                          2 x 200 um engines + 12 um channel + south band = 440 um
+Aspect ratio                    1.5
+=============================== ============================================
+
+The engines sit in two rows either side of the spine: ``u_engine0``
+south-west, ``u_engine1`` south-east, ``u_engine2`` north-west and
+``u_engine3`` north-east. The channel between the rows is 12 um at most. The
+south band carries the streams from their pins to the foot of the spine.
+
+9. Power
+========
+
+Engines route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
+only. The engines carry M5 and M6 straps over the macros, and their supply
+pins are the M6 straps. The top joins them with M7 straps and a M8 and M9
+mesh fed from a bump array. The static IR limit of 3% per rail is split as
+1.0% in the engine and 2.0% in the top, because the drops of the two levels
+add. Each macro is taken at 4 mW, so an engine's SRAMs draw 72 mW. In the
+top's run each engine is a macro whose power is the engine's own figure from
+its sign-off run (SRAMs and logic), which the sign-off command takes by
+default for a hardened block, so the top's grid carries the current of all
+four engines and not only that of its own cells. SLVT cells stay under 35% of
+cells at each level.
+
+10. Verification
+================
+
+The reference model (``model/mfmodel.py``) gives the exact records and steps
+of every job. The self-checking testbench of ``altmuhl_mf`` is written from
+this specification and the interface specification. It compares every
+record with the model's, tests each engine where it stands, and measures the
+throughput on the workload run. Each finding of the design review has a directed run. Scan shift through every
+chain, a four-state run with no unknown control output after reset, flat
+timing across both levels and the targets that the sign-off command does not
+measure are covered by the project's own scripts.
