@@ -1,0 +1,18 @@
+# ==========================================================================
+# Makefile : build, layout, sign-off and hand-off of Altmuhl-MF
+# ==========================================================================
+
+SHELL   := /bin/bash
+ROOT    := $(abspath .)
+BUILD   := $(ROOT)/build
+THREADS ?= 8
+
+.PHONY: all
+all: place
+
+# Tool commands and their recipes
+include tools/tools.mk
+
+# Layout flows of the two levels
+-include flow/engine/engine.mk
+-include flow/top/top.mk
