@@ -3,8 +3,9 @@
 // ==========================================================================
 
 module mf_fifo #(
-  parameter int WIDTH = 16,
-  parameter int DEPTH = 32
+  parameter int               WIDTH      = 16,
+  parameter int               DEPTH      = 32,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -84,16 +85,34 @@ module mf_fifo #(
     assign entry[index] = value;
   end
 
-  // Head register
+  // Head register, with the bits in RESET_MASK cleared by reset. The gate
+  // opens during reset so that those bits see the clock.
+  logic             head_reset;
+  logic [WIDTH-1:0] head_next;
+
+  assign head_reset = (RESET_MASK != '0) & ~rst_n;
+  assign head_next  = array_empty ? push_data : entry[read_ptr];
+
   mf_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_enable),
+    .enable    (head_enable | head_reset),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    out_data <= array_empty ? push_data : entry[read_ptr];
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_head
+    if (RESET_MASK[bit_index]) begin : g_reset
+      always_ff @(posedge head_clk) begin
+        if (!rst_n)
+          out_data[bit_index] <= 1'b0;
+        else
+          out_data[bit_index] <= head_next[bit_index];
+      end
+    end else begin : g_plain
+      always_ff @(posedge head_clk) begin
+        out_data[bit_index] <= head_next[bit_index];
+      end
+    end
   end
 
 endmodule

@@ -23,6 +23,10 @@ module mf_merger (
   localparam int RECORD_WIDTH = 1 + 204 + 2;
   localparam int MERGE_WIDTH  = RECORD_WIDTH + 2;
 
+  // Engine number, job end and local context drive m_axis_tdest and
+  // m_axis_tlast, so the port register clears them on reset
+  localparam logic [MERGE_WIDTH-1:0] PORT_RESET_MASK = {3'b111, {(RECORD_WIDTH-3){1'b0}}, 2'b11};
+
   // ------------------------------------------------------------------------
   // Spine stages
   // ------------------------------------------------------------------------
@@ -160,7 +164,8 @@ module mf_merger (
   );
 
   mf_skid #(
-    .WIDTH (MERGE_WIDTH)
+    .WIDTH      (MERGE_WIDTH),
+    .RESET_MASK (PORT_RESET_MASK)
   ) u_port (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -74,9 +74,11 @@ module mf_packer (
   // Record queue, its head is the output register
   // ------------------------------------------------------------------------
 
+  // The job-end flag drives out_last, so it is cleared on reset
   mf_fifo #(
-    .WIDTH (257),
-    .DEPTH (DEPTH)
+    .WIDTH      (257),
+    .DEPTH      (DEPTH),
+    .RESET_MASK ({1'b1, 256'd0})
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),

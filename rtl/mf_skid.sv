@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module mf_skid #(
-  parameter int WIDTH = 8
+  parameter int               WIDTH      = 8,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -43,12 +44,26 @@ module mf_skid #(
     end
   end
 
-  // Main register
-  always_ff @(posedge clk) begin
-    if (main_free && skid_valid)
-      main_data <= skid_data;
-    else if (main_free && take)
-      main_data <= in_data;
+  // Main register, with the bits in RESET_MASK cleared by reset so that
+  // control fields at the ports are never unknown while valid is low
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_main
+    if (RESET_MASK[bit_index]) begin : g_reset
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          main_data[bit_index] <= 1'b0;
+        else if (main_free && skid_valid)
+          main_data[bit_index] <= skid_data[bit_index];
+        else if (main_free && take)
+          main_data[bit_index] <= in_data[bit_index];
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (main_free && skid_valid)
+          main_data[bit_index] <= skid_data[bit_index];
+        else if (main_free && take)
+          main_data[bit_index] <= in_data[bit_index];
+      end
+    end
   end
 
   // Skid register
