@@ -86,16 +86,19 @@ the job's first position and ``E - S`` the number of bytes carried.
 Each context owns 8 KB of history. Of these, 7,168 bytes form the match window
 and 1,024 bytes (32 beats) take the beats that have not yet been searched. The
 distributor keeps a credit counter per context, in beats. It starts at 32 after
-a core reset, falls by one for every beat accepted at the south port and rises
-by one each time the context's walker has finished the 32 positions of a beat.
+a core reset, falls by one in the cycle after a beat is accepted at the south
+port, and rises by one each time the context's walker has finished the 32
+positions of a beat.
 
 ``s_axis_ctx_ready[c]`` is registered. It is high in cycle ``t+1`` exactly when
 the credit of context ``c`` at the end of cycle ``t`` is at least 8 beats and
-the stream is open (section 6). A source that sends a beat for context ``c`` in
+the stream is open (section 6). If the bit is last high in cycle ``h``, the
+credit at the end of cycle ``h-1`` was at least 8 and counted every beat
+accepted up to cycle ``h-2``. A source that sends a beat for context ``c`` in
 cycle ``u`` only when ``s_axis_ctx_ready[c]`` was high in one of the cycles
-``u-4`` to ``u`` sends at most 6 beats against a credit of 8 after the bit was
-last high, so the credit never runs out and ``s_axis_tready`` never falls for
-lack of history.
+``u-4`` to ``u`` can add at most the beats of cycles ``h-1`` to ``h+4``, which
+are 6, so the credit never runs out and ``s_axis_tready`` never falls for lack
+of history.
 
 A beat sent for a context whose credit is zero is still taken in order. It
 waits at the south port register until the context has credit, and

@@ -226,10 +226,13 @@ beat up the spine to the spine-side edge of its engine. It keeps the credit
 counter of every context (section 3.1) and drives ``s_axis_ctx_ready``.
 
 The bit of a context is registered and is high while its credit is at least
-8 beats. A source that reacts within four cycles can send at most five beats
-after the last cycle in which it saw the bit high, plus one for the register
-between the counter and the port, so 6 beats can arrive against a credit of
-at least 8. Every stage uses a registered ready.
+8 beats. The counter takes an accepted beat one cycle late, from registers,
+because the input pins arrive 330 ps into the cycle, and the bit is a
+register after the counter. A source that reacts within four cycles can
+therefore add six beats to the credit that the bit last showed: the beats of
+the two cycles that the counter and the bit lag, and four more. Six beats
+against a credit of at least 8 leave 2 to spare. Every stage uses a
+registered ready.
 
 5.2 Merger
 ----------

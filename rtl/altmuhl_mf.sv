@@ -57,6 +57,14 @@ module altmuhl_mf (
     .rst_n     (core_rst_n)
   );
 
+  // One reset register for each core unit and engine, so that no single
+  // net carries the reset to every core flop within one cycle
+  logic [7:0] core_reset;
+
+  always_ff @(posedge clk) begin
+    core_reset <= {8{core_rst_n}};
+  end
+
   mf_reset_sync u_apb_reset (
     .clk       (apb_pclk),
     .rst_n_raw (apb_presetn),
@@ -96,7 +104,7 @@ module altmuhl_mf (
 
   mf_distributor u_distributor (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_reset[0]),
     .stream_open      (stream_open),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tkeep     (s_axis_tkeep),
@@ -116,7 +124,7 @@ module altmuhl_mf (
 
   mf_merger u_merger (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset[1]),
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_data      (out_data),
@@ -177,7 +185,7 @@ module altmuhl_mf (
     .cfg_value   (cfg_value),
     .cfg_pending (cfg_pending),
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (core_reset[2]),
     .core_up     (core_up),
     .stream_open (stream_open),
     .cfg_valid   (cfg_valid),
@@ -197,7 +205,7 @@ module altmuhl_mf (
     .snap_steps      (snap_steps),
     .snap_cycles     (snap_cycles),
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (core_reset[3]),
     .stream_open     (stream_open),
     .sts_ready       (sts_ready),
     .sts_busy        (sts_busy),
@@ -213,7 +221,7 @@ module altmuhl_mf (
   // Configuration word: {rep2, rep1, rep0, target, depth, window, enable}
   mf_engine u_engine0 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_reset[4]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:0]),
@@ -246,7 +254,7 @@ module altmuhl_mf (
 
   mf_engine u_engine1 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_reset[5]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:8]),
@@ -279,7 +287,7 @@ module altmuhl_mf (
 
   mf_engine u_engine2 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_reset[6]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:16]),
@@ -312,7 +320,7 @@ module altmuhl_mf (
 
   mf_engine u_engine3 (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_reset[7]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:24]),

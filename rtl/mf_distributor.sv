@@ -100,7 +100,7 @@ module mf_distributor (
   // ------------------------------------------------------------------------
 
   // Two counts per context. The pass count limits the beats that leave the
-  // port register. The ready count falls in the cycle in which a beat is
+  // port register. The ready count falls in the cycle after a beat is
   // accepted, goes negative (two's complement) for beats taken without
   // credit, and drives s_axis_ctx_ready.
   logic [15:0]              free_pulse;
@@ -123,10 +123,26 @@ module mf_distributor (
   logic [15:0] pass_nonzero_next;
   logic [15:0] ready_next;
 
+  // The ready count takes an accepted beat one cycle late, from registers,
+  // because the input pins arrive 330 ps into the cycle
+  logic       accept_seen;
+  logic [3:0] accept_dest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      accept_seen <= 1'b0;
+    else
+      accept_seen <= accept;
+  end
+
+  always_ff @(posedge clk) begin
+    accept_dest <= s_axis_tdest;
+  end
+
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       port_take[c]    = port_valid && foot_in_ready && pass_nonzero[c] && port_dest == 4'(c);
-      accept_take[c]  = accept && s_axis_tdest == 4'(c);
+      accept_take[c]  = accept_seen && accept_dest == 4'(c);
     end
   end
 
@@ -149,8 +165,7 @@ module mf_distributor (
     end
   end
 
-  // Both outcomes of an accept are prepared from registers, so the input
-  // pins only drive the final select (330 ps of the cycle are spent outside)
+  // Both outcomes of an accept are prepared from the counts
   logic [15:0][6:0] taken_credit;
   logic [15:0][6:0] kept_credit;
   logic [15:0]      taken_ready;
