@@ -1,0 +1,116 @@
+# ==========================================================================
+# top.mk : layout stages of the altmuhl_mf top level
+# ==========================================================================
+
+ROOT       ?= $(abspath .)
+BUILD      ?= $(ROOT)/build
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+
+TOP_DIR      := $(ROOT)/flow/top
+TOP_BUILD    := $(BUILD)/altmuhl_mf
+TOP_ORFS     := $(TOP_BUILD)/orfs
+TOP_RESULTS  := $(TOP_ORFS)/results/asap7/altmuhl_mf/base
+TOP_SYNTH_V  ?= $(TOP_BUILD)/synth/altmuhl_mf.v
+TOP_SDC      ?= $(ROOT)/constraints/altmuhl_mf.sdc
+TOP_VIEWS    ?= $(BUILD)/mf_engine/views
+TOP_THREADS  ?= 4
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_PICTURE  := $(ROOT)/doc/images/altmuhl_mf_placed.png
+
+TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+TOP_ENGINE_VIEWS := $(TOP_VIEWS)/mf_engine.lef $(TOP_VIEWS)/mf_engine_slow.lib \
+	$(TOP_VIEWS)/mf_engine_fast.lib
+
+# The platform sets its own list of cells to avoid, so the flow gets this
+# one on its command line. Scan flops are kept out of repair.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_DIR)/config.mk \
+	FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(TOP_ORFS) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(TOP_THREADS) \
+	TOP_SYNTH_V=$(TOP_SYNTH_V) \
+	TOP_VIEWS=$(TOP_VIEWS) \
+	TOP_FLOORPLAN=$(TOP_BUILD)/floorplan \
+	DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+# Saves the stage's DEF and netlist and reports timing at the slow corner.
+# A stage whose report fails loses its database, so that make redoes it.
+define top_report
+	cd $(TOP_BUILD)/$(1) && TOP_DB=altmuhl_mf.odb TOP_STAGE=$(1) TOP_SDC_FILE=altmuhl_mf.sdc \
+	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) \
+	  $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/report.tcl > report.log 2>&1 \
+	  || { tail -20 report.log; rm -f altmuhl_mf.odb; exit 1; }
+	grep -E '^(report|worst|utilization)' $(TOP_BUILD)/$(1)/report.log
+endef
+
+.PHONY: floorplan-top place-top
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+TOP_FLOORPLAN_INPUTS := $(TOP_SYNTH_V) $(TOP_SDC) $(TOP_ENGINE_VIEWS) \
+	$(ROOT)/flow/floorplan.py $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk $(TOP_DIR)/pins.tcl \
+	$(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl \
+	$(ROOT)/flow/common/scan_swap.tcl
+
+$(eval $(call content_stamp,$(TOP_BUILD)/floorplan/inputs.sha,$(TOP_FLOORPLAN_INPUTS),$(TOP_VIEWS)))
+$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_SYNTH_V) $(TOP_VIEWS)/mf_engine.lef
+
+$(TOP_BUILD)/floorplan/altmuhl_mf.odb: $(TOP_BUILD)/floorplan/inputs.sha
+	set -o pipefail; $(PYTHON) $(ROOT)/flow/floorplan.py top --netlist $(TOP_SYNTH_V) \
+	  --lef $(TOP_VIEWS)/mf_engine.lef $(addprefix --lef ,$(TOP_CELL_LEFS)) --out $(TOP_BUILD)/floorplan \
+	  | tee $(TOP_BUILD)/floorplan/floorplan.txt
+	rm -rf $(TOP_ORFS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH_V) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan/altmuhl_mf.sdc
+	$(call top_report,floorplan)
+
+floorplan-top: $(TOP_BUILD)/floorplan/altmuhl_mf.odb
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan/altmuhl_mf.odb $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk \
+	$(TOP_DIR)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl \
+	$(TOP_DIR)/report.tcl $(TOP_DIR)/picture.tcl $(ROOT)/scripts/check_floorplan.py
+
+$(eval $(call content_stamp,$(TOP_BUILD)/place/inputs.sha,$(TOP_PLACE_INPUTS),$(TOP_VIEWS)))
+$(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/floorplan/altmuhl_mf.odb
+
+# The stock flow repairs setup only after the clock tree. The top repairs
+# after placement as well, because the spine and band wires otherwise leave
+# the merger's register paths about 100 ps short at this stage.
+$(TOP_BUILD)/place/altmuhl_mf.odb: $(TOP_BUILD)/place/inputs.sha
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/floorplan/altmuhl_mf.odb $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_BUILD)/floorplan/altmuhl_mf.sdc $(TOP_RESULTS)/2_floorplan.sdc
+	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.odb $@
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place/altmuhl_mf.sdc
+	$(call top_report,place)
+	set -o pipefail; $(PYTHON) $(ROOT)/scripts/check_floorplan.py \
+	  --plan $(TOP_BUILD)/floorplan/altmuhl_mf_floorplan.json \
+	  --def $(TOP_BUILD)/place/altmuhl_mf.def --config $(TOP_DIR)/config.mk \
+	  --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(TOP_CELL_LEFS)) \
+	  --lef $(TOP_VIEWS)/mf_engine.lef | tee $(TOP_BUILD)/place/floorplan_check.txt \
+	  || { rm -f $@; exit 1; }
+	mkdir -p $(dir $(TOP_PICTURE))
+	cd $(TOP_BUILD)/place && QT_QPA_PLATFORM=offscreen TOP_DEF=altmuhl_mf.def \
+	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) TOP_PICTURE=$(TOP_PICTURE) \
+	  openroad -no_init -exit $(TOP_DIR)/picture.tcl > picture.log 2>&1 \
+	  || { tail -20 picture.log; rm -f $@; exit 1; }
+
+place-top: $(TOP_BUILD)/place/altmuhl_mf.odb
