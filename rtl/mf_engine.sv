@@ -109,6 +109,7 @@ module mf_engine #(
   logic [3:0][15:0] wr_pos;
   logic [3:0]       je_valid;
   logic [3:0][15:0] je_pos;
+  logic [3:0]       je_empty;
   logic [3:0]       je_pop;
   logic [3:0]       free;
   logic [3:0]       hq_valid;
@@ -141,6 +142,7 @@ module mf_engine #(
     .wr_pos     (wr_pos),
     .je_valid   (je_valid),
     .je_pos     (je_pos),
+    .je_empty   (je_empty),
     .je_pop     (je_pop),
     .free       (free),
     .hq_valid   (hq_valid),
@@ -220,7 +222,7 @@ module mf_engine #(
       .wr_pos          (wr_pos[c]),
       .je_valid        (je_valid[c]),
       .je_pos          (je_pos[c]),
-      .je_empty        (1'b0),
+      .je_empty        (je_empty[c]),
       .je_pop          (je_pop[c]),
       .free            (free[c]),
       .hq_valid        (hq_valid[c]),

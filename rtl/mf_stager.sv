@@ -23,6 +23,7 @@ module mf_stager (
 
   output logic [3:0]          je_valid,
   output logic [3:0][15:0]    je_pos,
+  output logic [3:0]          je_empty,
   input  logic [3:0]          je_pop,
 
   input  logic [3:0]          free,
@@ -106,6 +107,7 @@ module mf_stager (
   logic [10:0] hw_next;
   logic        hw_last;
   logic [15:0] hw_end;
+  logic        hw_empty;
 
   mf_clock_gate u_write_gate (
     .clk       (clk),
@@ -116,12 +118,13 @@ module mf_stager (
 
   // A full last beat ends the job at the next beat boundary
   always_ff @(posedge write_clk) begin
-    hw_ctx  <= beat_ctx;
-    hw_beat <= beat_pos[7:0];
-    hw_next <= beat_pos_next;
-    hw_last <= beat_last;
-    hw_end  <= {(beat_bytes[5] ? beat_pos_next : beat_pos), beat_bytes[4:0]};
-    hw_data <= beat_data;
+    hw_ctx   <= beat_ctx;
+    hw_beat  <= beat_pos[7:0];
+    hw_next  <= beat_pos_next;
+    hw_last  <= beat_last;
+    hw_end   <= {(beat_bytes[5] ? beat_pos_next : beat_pos), beat_bytes[4:0]};
+    hw_empty <= (beat_bytes == 6'd0);
+    hw_data  <= beat_data;
   end
 
   always_ff @(posedge clk) begin
@@ -149,18 +152,20 @@ module mf_stager (
   for (genvar ctx = 0; ctx < 4; ctx++) begin : g_ctx
     assign wr_pos[ctx] = {written_beat[ctx], 5'd0};
 
+    // An empty last beat still takes a beat slot after E, so the walker
+    // needs the flag to find the next job's start
     mf_fifo #(
-      .WIDTH (16),
+      .WIDTH (17),
       .DEPTH (32)
     ) u_job_end (
       .clk       (clk),
       .rst_n     (rst_n),
       .test_mode (test_mode),
       .push      (hw_valid & hw_last & (hw_ctx == 2'(ctx))),
-      .push_data (hw_end),
+      .push_data ({hw_empty, hw_end}),
       .pop       (je_pop[ctx]),
       .out_valid (je_valid[ctx]),
-      .out_data  (je_pos[ctx])
+      .out_data  ({je_empty[ctx], je_pos[ctx]})
     );
   end
 
