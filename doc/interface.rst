@@ -173,7 +173,7 @@ candidate.
 3.4 Steps and compares
 ----------------------
 
-A step compares up to ``COMPARE_BYTES`` bytes (16 in this design) of the
+A step compares up to ``COMPARE_BYTES`` bytes (8 in this design) of the
 candidate, starting at ``c + len``, with the bytes of ``p`` starting at
 ``p + len``, where ``len`` is the length already proved. A step compares
 ``min(COMPARE_BYTES, L - len)`` bytes. If they all match, ``len`` grows by that

@@ -38,7 +38,21 @@ copies mirrored.
 
 The compare width ``COMPARE_BYTES`` is the sizing parameter (16 planned, 8 to
 32 accepted). It is set in the ``mf_engine`` source and never overridden at
-instantiation, because the hardened block is built from its default.
+instantiation, because the hardened block is built from its default. Trial
+synthesis of the engine gave the cell counts in the following table (run
+``runs/synth-sizing.rst``).
+
+============= ============ ===================================
+Compare bytes Engine cells Model steps, workload engine 0
+============= ============ ===================================
+8             66,858       24,303
+16            74,448       23,977
+32            87,471       not run
+============= ============ ===================================
+
+The design uses 8 bytes, which comes nearest the planned 60,000 cells. On
+text-like data a narrower compare costs about 1% more steps, because few
+matches run longer than 8 bytes.
 
 2. Operation
 ============
@@ -128,15 +142,15 @@ a beat, because writing ``W`` overwrites ``W - 8192`` and the oldest byte that
 a repeat test can still read is ``P - 7168``. This is the credit of 32 beats
 per context that the distributor keeps at the south port.
 
-A candidate window of ``COMPARE_BYTES`` bytes touches two consecutive words
-(three at 32 bytes), which lie in different banks, so it completes in one
+A candidate window of ``COMPARE_BYTES`` bytes touches one or two consecutive
+words (three at 32 bytes), which lie in different banks, so it completes in one
 access. Each history bank rotates its word by the request's byte offset and
 returns only its part of the window, so the return path and the compare scale
 with ``COMPARE_BYTES``. The current position's bytes come from a buffer of
 eight 16-byte words in each walker, refilled from history as ``p`` advances.
-The largest compare reaches ``p + 63 + 16``, which is at most 95 bytes beyond
-the word that holds ``p``, so six of the eight words are in use and two are
-being refilled. A step therefore reads only the candidate's words and never
+The largest compare reaches ``p + 63 + COMPARE_BYTES``, which is at most 111
+bytes beyond the word that holds ``p`` at 32 bytes, so at most seven of the
+eight words are in use and one is being refilled. A step therefore reads only the candidate's words and never
 conflicts with itself.
 
 3.2 Read-modify-write hazards

@@ -4,7 +4,7 @@
 
 from dataclasses import dataclass, field
 
-COMPARE_BYTES = 16
+COMPARE_BYTES = 8
 HASH_MULTIPLIER = 0x9E3779B1
 TREE_REACH = 2047
 MIN_MATCH = 4

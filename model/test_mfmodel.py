@@ -227,7 +227,7 @@ def test_repeat_at_limit_skips_tree_and_nulls_links():
 
 def test_repeat_code_two_swaps():
     data = b"abcd" * 5
-    result = run_job(data, Config())
+    result = run_job(data, Config(), compare_bytes=16)
     pairs = records_by_position(result)
     assert pairs[4] == [(16, 4, 2)]
     assert pairs[5] == [(15, 4, 1)]

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module mf_engine #(
-  parameter int COMPARE_BYTES = 16
+  parameter int COMPARE_BYTES = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
