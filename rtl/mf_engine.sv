@@ -49,6 +49,23 @@ module mf_engine #(
   assign scan_out = 8'b0;
 
   // --------------------------------------------------------------------------
+  // Reset registers
+  // --------------------------------------------------------------------------
+
+  // The port register takes the reset from the top, and one register per
+  // unit then carries it, so that no net reaches every flop in one cycle
+  logic       reset_port;
+  logic [8:0] unit_reset;
+  logic       engine_reset;
+
+  always_ff @(posedge clk) begin
+    reset_port <= rst_n;
+    unit_reset <= {9{reset_port}};
+  end
+
+  assign engine_reset = unit_reset[0];
+
+  // --------------------------------------------------------------------------
   // Configuration port register
   // --------------------------------------------------------------------------
 
@@ -57,7 +74,7 @@ module mf_engine #(
   logic [64:0] config_value;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!engine_reset)
       config_valid <= 1'b0;
     else
       config_valid <= cfg_valid;
@@ -83,13 +100,13 @@ module mf_engine #(
 
     mf_clock_gate u_gate (
       .clk       (clk),
-      .enable    (~rst_n | (config_valid & (config_ctx == 2'(c)))),
+      .enable    (~engine_reset | (config_valid & (config_ctx == 2'(c)))),
       .test_mode (test_mode),
       .gated_clk (config_clk)
     );
 
     always_ff @(posedge config_clk) begin
-      if (!rst_n)
+      if (!engine_reset)
         value <= CONFIG_RESET;
       else
         value <= config_value;
@@ -126,7 +143,7 @@ module mf_engine #(
 
   mf_stager u_stager (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset[1]),
     .test_mode  (test_mode),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
@@ -210,7 +227,7 @@ module mf_engine #(
       .CONTEXT       (2'(c))
     ) u_walker (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (unit_reset[2 + c]),
       .test_mode       (test_mode),
       .cfg_enable      (context_config[c][0]),
       .cfg_window      (context_config[c][13:1]),
@@ -273,7 +290,7 @@ module mf_engine #(
 
   mf_bank_arbiter u_arbiter (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (unit_reset[6]),
     .request    (request),
     .hist_mask  (hist_mask),
     .link_read_mask  (link_read_mask),
@@ -287,7 +304,7 @@ module mf_engine #(
     .COMPARE_BYTES (COMPARE_BYTES)
   ) u_crossbar (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unit_reset[7]),
     .grant           (grant),
     .hist_mask       (hist_mask),
     .hist_row        (hist_row),
@@ -492,7 +509,7 @@ module mf_engine #(
 
   mf_packer u_packer (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_reset[8]),
     .test_mode (test_mode),
     .rec_valid (rec_valid),
     .rec_ready (rec_ready),
@@ -513,7 +530,7 @@ module mf_engine #(
   logic       any_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!engine_reset) begin
       step_sum   <= 3'd0;
       any_busy   <= 1'b0;
       sts_busy   <= 4'd0;
