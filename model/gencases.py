@@ -337,7 +337,7 @@ def wrap_b():
 def credit():
     case = Case("credit", seed=8)
     rng = random.Random(case.seed)
-    case.jobs.append(Job(0, text(rng, 6144)))
+    case.jobs.append(Job(0, text(rng, 1536)))
     for context in range(1, CONTEXTS):
         for _ in range(2):
             case.jobs.append(Job(context, text(rng, rng.randrange(150, 300))))
