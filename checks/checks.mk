@@ -5,8 +5,8 @@
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks xcheck latency vtmix
-checks: xcheck latency vtmix
+.PHONY: checks xcheck latency long-job vtmix
+checks: xcheck latency long-job vtmix
 
 # ==========================================================================
 # Simulation checks
@@ -21,6 +21,11 @@ xcheck: $(CHECKS_BUILD)/design.f
 
 latency: $(CHECKS_BUILD)/design.f
 	$(call check_sim,mf_latency_tb,$<,$(CHECKS_BUILD)/latency.log,tb/checks/mf_latency_tb.sv)
+
+# The job of more than 65,536 bytes takes about 800,000 cycles, too long for
+# the sign-off testbench's time budget, so it runs here
+long-job: $(CHECKS_BUILD)/design.f
+	$(call bench_sim,mf_tb,$<,$(CHECKS_BUILD)/long_job.log,tb/mf_tb_protocol.sv tb/mf_tb.sv +test=long_job)
 
 # ==========================================================================
 # Threshold mix
