@@ -131,6 +131,24 @@ set_input_delay {*}$core -min 0.0          $test_controls
 set_input_delay {*}$apb  -max $test_budget -add_delay $test_controls
 set_input_delay {*}$apb  -min 0.0          -add_delay $test_controls
 
+# The flow leaves the test ports free in the functional mode, where they
+# would be timed at the 833 ps period. Functional operation holds them at 0,
+# and they toggle only in the shift mode, whose 10,000 ps period is 12 core
+# periods and 2 APB periods. The flow therefore gives them that many cycles,
+# with hold kept on the launching edge. Sign-off sets neither exception and
+# times them by case analysis and the shift mode's own clocks.
+if {!$signoff_run} {
+  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+  set_multicycle_path -setup 12 -from $test_inputs -to [get_clocks core_clk]
+  set_multicycle_path -hold  11 -from $test_inputs -to [get_clocks core_clk]
+  set_multicycle_path -setup  2 -from $test_inputs -to [get_clocks apb_clk]
+  set_multicycle_path -hold   1 -from $test_inputs -to [get_clocks apb_clk]
+  set_multicycle_path -setup 12 -from [get_clocks core_clk] -to $core_scan_outputs
+  set_multicycle_path -hold  11 -from [get_clocks core_clk] -to $core_scan_outputs
+  set_multicycle_path -setup  2 -from [get_clocks apb_clk] -to $apb_scan_output
+  set_multicycle_path -hold   1 -from [get_clocks apb_clk] -to $apb_scan_output
+}
+
 # ==========================================================================
 # Asynchronous resets
 # ==========================================================================

@@ -128,3 +128,16 @@ set_input_delay {*}$core -min $input_min $test_inputs
 set test_outputs [get_ports scan_out*]
 set_output_delay {*}$core -max $output_max $test_outputs
 set_output_delay {*}$core -min $output_min $test_outputs
+
+# The flow leaves the test ports free in the functional mode, where they
+# would be timed at the 833 ps period. Functional operation holds them at 0,
+# and they toggle only in the shift mode, whose 10,000 ps period is 12 core
+# periods, so the flow gives them 12 cycles with hold kept on the launching
+# edge. Sign-off sets no such exception and times them by case analysis and
+# the shift mode's own clock.
+if {!$signoff_run} {
+  set_multicycle_path -setup 12 -from $test_inputs
+  set_multicycle_path -hold  11 -from $test_inputs
+  set_multicycle_path -setup 12 -to $test_outputs
+  set_multicycle_path -hold  11 -to $test_outputs
+}
