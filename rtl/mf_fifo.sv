@@ -91,7 +91,19 @@ module mf_fifo #(
   logic [WIDTH-1:0] head_next;
 
   assign head_reset = (RESET_MASK != '0) & ~rst_n;
-  assign head_next  = array_empty ? push_data : entry[read_ptr];
+  // The read pointer never passes ENTRIES - 1, so an index beyond the array
+  // is given a value rather than left open
+  logic [WIDTH-1:0] entry_out;
+
+  always_comb begin
+    entry_out = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (read_ptr == PTR_BITS'(index))
+        entry_out = entry[index];
+    end
+  end
+
+  assign head_next  = array_empty ? push_data : entry_out;
 
   mf_clock_gate u_head_gate (
     .clk       (clk),
