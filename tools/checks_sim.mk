@@ -21,3 +21,12 @@ define bench_sim
 	  grep -E '^(FIGURE|BENCH) ' $(3) || tail -20 $(3); \
 	  test $$status -eq 0 && tail -1 $(3) | grep -q '^BENCH PASS'
 endef
+
+# $(1) bench top, $(2) file list, $(3) log, $(4) plusargs. A gate-level run
+# sets the time unit, which the netlist and its cell models lack.
+define gate_sim
+	$(SIM_EXE) sim --threads $(SIM_THREADS) --seed $(CHECK_SEED) --timescale 1ns/1ps --top $(1) -f $(2) $(4) > $(3) 2>&1; \
+	  status=$$?; \
+	  grep -E '^(SCAN|CHECK) ' $(3) || tail -20 $(3); \
+	  test $$status -eq 0 && grep -q '^CHECK PASS' $(3)
+endef
