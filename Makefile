@@ -20,3 +20,4 @@ include tools/checks_sim.mk
 
 # Project checks beside sign-off
 include checks/checks.mk
+include checks/scan.mk
