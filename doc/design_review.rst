@@ -38,8 +38,8 @@ R3   serious   One TREADY for 16 contexts: a 64 KB job for   Per-context credit 
 R4   serious   A 100-byte job whose end repeats its start    Every compare stops at ``E``, reaching ``E``     bench ``short_jobs`` (every length 1 to 40 bytes, junk in
                compared past ``E`` into null lanes, and the  ends the walk, positions with fewer than four    the null lanes).
                last positions hashed bytes past ``E``.       bytes left are not inserted.
-R5   serious   Repeat offsets reached the previous job,      Repeats tested only when ``1 <= r <= min(window, bench ``repeats`` and ``long_job``.
-               window 1,024 emitted distance 1,500, and a    p - S)``, tree candidates bounded by
+R5   serious   Repeat offsets reached the previous job,      Repeats tested only when ``1 <= r <= min(window, bench ``repeats``, and run ``long_job`` of the testbench in
+               window 1,024 emitted distance 1,500, and a    p - S)``, tree candidates bounded by             ``make long-job``.
                16-bit job-start compare broke jobs over 64   ``min(window, 2047)`` and a saturating count
                KB.                                           since the job start.
 R6   serious   Window 8,192 deadlocked the stream and target Every field saturates on write, reads return the bench ``extremes`` (APB limits and a job at each extreme).
@@ -47,9 +47,9 @@ R6   serious   Window 8,192 deadlocked the stream and target Every field saturat
 R7   serious   After a core reset alone the configuration    After either reset every context's configuration bench ``core_reset`` and ``apb_reset``.
                was never sent again, and after an APB reset  is sent again, and the stream stays closed until
                the core kept values that no read showed.     every acknowledge returns.
-R8   serious   A fixed null code looked valid near the       Null is the writer's position less 2,048. Every  bench ``long_job`` (16-bit wrap by a disabled 64 KB job
-               16-bit wrap, and stale heads after reset gave head is cleared after a core reset, and heads    between two equal jobs), ``core_reset``, and the four-state
-               false candidates.                             are swept in the background.                     reset run.
+R8   serious   A fixed null code looked valid near the       Null is the writer's position less 2,048. Every  bench ``wrap`` (16-bit wrap by a disabled 64 KB job between
+               16-bit wrap, and stale heads after reset gave head is cleared after a core reset, and heads    two equal jobs), ``core_reset``, and the four-state reset
+               false candidates.                             are swept in the background.                     run.
 R9   serious   Nine improving matches: keeping the first     Matches only from 4 bytes. When an eighth        bench ``repeats`` (chain of nine improving matches).
                seven dropped the two longest, and a hash     arrives the shortest is dropped.
                collision recorded a 1-byte match.

@@ -92,6 +92,7 @@ module mf_walker #(
   logic [6:0]  job_target;
   logic [15:0] jump_target;
   logic        job_start;
+  logic        job_enabled;
 
   // Buffer fill and head request pointers
   logic [15:0] fill_request;
@@ -882,6 +883,7 @@ module mf_walker #(
             job_start   <= 1'b1;
             since_start <= 13'd0;
             parse_point <= position;
+            job_enabled <= cfg_enable;
             state       <= cfg_enable ? POS_NEXT : DISABLED;
           end
         end
@@ -1029,13 +1031,15 @@ module mf_walker #(
           end
         end
 
-        // Advance to the next job, one freed beat per cycle
+        // Advance to the next job, one freed beat per cycle. The fill
+        // pointers stop during a disabled job, which can span a whole lap of
+        // the 16-bit positions, so they are always restarted after one.
         JUMP: begin
           position <= {position[15:5] + 11'd1, 5'd0};
           free     <= 1'b1;
           if ({position[15:5] + 11'd1, 5'd0} == jump_target) begin
             head_position <= jump_target;
-            if (fill_request - jump_target >= 16'h8000) begin
+            if (!job_enabled || fill_request - jump_target >= 16'h8000) begin
               fill_request <= jump_target;
               fill_pointer <= jump_target;
             end

@@ -435,9 +435,7 @@ module mf_tb;
   endtask
 
   // Inputs change a quarter period after the rising edge, so the ready bits
-  // of the current cycle are known when a beat is offered. Inputs changed
-  // exactly on the falling edge, where the clock-gate latches open, slowed
-  // the RTL by a third in both simulators.
+  // of the current cycle are known when a beat is offered
   always @(posedge clk) begin
     int chosen;
     #(core_period_ns / 4.0);
