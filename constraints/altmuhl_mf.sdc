@@ -132,21 +132,28 @@ set_input_delay {*}$apb  -max $test_budget -add_delay $test_controls
 set_input_delay {*}$apb  -min 0.0          -add_delay $test_controls
 
 # The flow leaves the test ports free in the functional mode, where they
-# would be timed at the 833 ps period. Functional operation holds them at 0,
-# and they toggle only in the shift mode, whose 10,000 ps period is 12 core
-# periods and 2 APB periods. The flow therefore gives them that many cycles,
-# with hold kept on the launching edge. Sign-off sets neither exception and
-# times them by case analysis and the shift mode's own clocks.
+# would be timed at the 833 ps period and, for the controls, also against
+# apb_clk, whose crossing bound would then apply. Functional operation holds
+# them at 0, and they toggle only in the shift mode, whose period is
+# 10,000 ps. The flow therefore bounds every path from or to a test port by
+# that period. A bound on the ports takes precedence over the crossing bound
+# between the clocks. Sign-off sets no such bound and times them in the
+# shift mode's own clocks.
 if {!$signoff_run} {
-  set test_inputs [get_ports {test_mode scan_en scan_in*}]
-  set_multicycle_path -setup 12 -from $test_inputs -to [get_clocks core_clk]
-  set_multicycle_path -hold  11 -from $test_inputs -to [get_clocks core_clk]
-  set_multicycle_path -setup  2 -from $test_inputs -to [get_clocks apb_clk]
-  set_multicycle_path -hold   1 -from $test_inputs -to [get_clocks apb_clk]
-  set_multicycle_path -setup 12 -from [get_clocks core_clk] -to $core_scan_outputs
-  set_multicycle_path -hold  11 -from [get_clocks core_clk] -to $core_scan_outputs
-  set_multicycle_path -setup  2 -from [get_clocks apb_clk] -to $apb_scan_output
-  set_multicycle_path -hold   1 -from [get_clocks apb_clk] -to $apb_scan_output
+  set shift_period 10000.0
+  set test_inputs  [get_ports {test_mode scan_en scan_in*}]
+  set test_outputs [get_ports scan_out*]
+  set_max_delay $shift_period -from $test_inputs
+  set_max_delay $shift_period -to   $test_outputs
+}
+
+# In functional operation scan_en is held at 0, so no flop takes its scan
+# input and the scan outputs carry no data. Case analysis shows this for the
+# top's own flops, but the engines' timing views have no such condition on
+# their scan pins, so the scan data ports are released in this mode.
+if {$signoff_run && $mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to   [get_ports scan_out*]
 }
 
 # ==========================================================================

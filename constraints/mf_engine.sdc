@@ -131,13 +131,10 @@ set_output_delay {*}$core -min $output_min $test_outputs
 
 # The flow leaves the test ports free in the functional mode, where they
 # would be timed at the 833 ps period. Functional operation holds them at 0,
-# and they toggle only in the shift mode, whose 10,000 ps period is 12 core
-# periods, so the flow gives them 12 cycles with hold kept on the launching
-# edge. Sign-off sets no such exception and times them by case analysis and
-# the shift mode's own clock.
+# and they toggle only in the shift mode, whose period is 10,000 ps, so the
+# flow bounds every path from or to a test port by that period. Sign-off
+# sets no such bound and times them in the shift mode's own clock.
 if {!$signoff_run} {
-  set_multicycle_path -setup 12 -from $test_inputs
-  set_multicycle_path -hold  11 -from $test_inputs
-  set_multicycle_path -setup 12 -to $test_outputs
-  set_multicycle_path -hold  11 -to $test_outputs
+  set_max_delay 10000.0 -from $test_inputs
+  set_max_delay 10000.0 -to   $test_outputs
 }
