@@ -57,6 +57,24 @@ export MACRO_ROWS_HALO_Y   = 2
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan.tcl
 
+# The stitch runs before the ports get their buffers, so it is given the
+# platform's port buffer for the scan outputs
+export SCAN_PORT_BUFFER      = $(firstword $(MIN_BUF_CELL_AND_PORTS))
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+export PRE_CTS_TCL            = $(TOP_HOOKS)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_HOOKS)/cts_post.tcl
+export TOP_CTS_SDC            = $(TOP_ROOT)/constraints/altmuhl_mf.sdc
+
+# Timing is repaired after the tree by the hook, once the port budgets
+# follow the tree's mean arrival. Hold is repaired to 15 ps, because the
+# extracted layout read input hold up to 11 ps below the routing estimate.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 15
+
 # ==========================================================================
 # Routing layers
 # ==========================================================================
@@ -64,3 +82,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# ==========================================================================
+# Final report and GDS
+# ==========================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_HOOKS)/final.tcl
+export ADDITIONAL_GDS       = $(TOP_ENGINE_GDS)

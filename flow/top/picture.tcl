@@ -1,5 +1,5 @@
 # ==========================================================================
-# picture.tcl : placement density of the top level as a small PNG
+# picture.tcl : placed or routed top level as a small PNG
 # ==========================================================================
 
 set platform $::env(TOP_PLATFORM)
@@ -11,27 +11,54 @@ foreach vt {R L} {
 read_lef $::env(TOP_VIEWS)/mf_engine.lef
 read_def $::env(TOP_DEF)
 
-# Cells are below a pixel at this scale, so the density map shows them.
-# The power grid and the pins are left out.
+set kind placed
+if {[info exists ::env(TOP_PICTURE_KIND)]} {
+  set kind $::env(TOP_PICTURE_KIND)
+}
+
+# Cells are below a pixel at this scale, so the placed picture shows the
+# density map. The routed one shows the signal layers above the cells.
+# The power grid and the pins are left out of both.
 set options {}
-foreach {control value} {
-  "*"                           false
-  "Layers/*"                    true
-  "Layers/M5"                   false
-  "Layers/M6"                   false
-  "Layers/M7"                   false
-  "Layers/M8"                   false
-  "Layers/M9"                   false
-  "Instances/*"                 true
-  "Instances/Physical/*"        false
-  "Shape Types/*"               true
-  "Shape Types/Routing/*"       false
-  "Shape Types/Pins"            false
-  "Misc/Instances/Names"        true
-  "Misc/Regions"                true
-  "Misc/Scale bar"              true
-  "Heat Maps/Placement Density" true
-} {
+if {$kind eq "placed"} {
+  set settings {
+    "*"                           false
+    "Layers/*"                    true
+    "Layers/M5"                   false
+    "Layers/M6"                   false
+    "Layers/M7"                   false
+    "Layers/M8"                   false
+    "Layers/M9"                   false
+    "Instances/*"                 true
+    "Instances/Physical/*"        false
+    "Shape Types/*"               true
+    "Shape Types/Routing/*"       false
+    "Shape Types/Pins"            false
+    "Misc/Instances/Names"        true
+    "Misc/Regions"                true
+    "Misc/Scale bar"              true
+    "Heat Maps/Placement Density" true
+  }
+} else {
+  set settings {
+    "*"                           false
+    "Layers/*"                    true
+    "Layers/M1"                   false
+    "Layers/M8"                   false
+    "Layers/M9"                   false
+    "Instances/*"                 true
+    "Instances/Physical/*"        false
+    "Instances/StdCells/*"        false
+    "Shape Types/*"               true
+    "Nets/*"                      true
+    "Nets/Power"                  false
+    "Nets/Ground"                 false
+    "Shape Types/Pins"            false
+    "Misc/Instances/Names"        true
+    "Misc/Scale bar"              true
+  }
+}
+foreach {control value} $settings {
   lappend options -display_option [list $control $value]
 }
 

@@ -11,12 +11,15 @@ TOP_DIR      := $(ROOT)/flow/top
 TOP_BUILD    := $(BUILD)/altmuhl_mf
 TOP_ORFS     := $(TOP_BUILD)/orfs
 TOP_RESULTS  := $(TOP_ORFS)/results/asap7/altmuhl_mf/base
+TOP_LOGS     := $(TOP_ORFS)/logs/asap7/altmuhl_mf/base
 TOP_SYNTH_V  ?= $(TOP_BUILD)/synth/altmuhl_mf.v
 TOP_SDC      ?= $(ROOT)/constraints/altmuhl_mf.sdc
 TOP_VIEWS    ?= $(BUILD)/mf_engine/views
 TOP_THREADS  ?= 4
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_PICTURE  := $(ROOT)/doc/images/altmuhl_mf_placed.png
+TOP_ROUTED_PICTURE := $(ROOT)/doc/images/altmuhl_mf_routed.png
+TOP_ENGINE_GDS ?= $(BUILD)/mf_engine/route/mf_engine.gds
 
 TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -36,20 +39,22 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_THREADS) \
 	TOP_SYNTH_V=$(TOP_SYNTH_V) \
 	TOP_VIEWS=$(TOP_VIEWS) \
+	TOP_ENGINE_GDS=$(TOP_ENGINE_GDS) \
 	TOP_FLOORPLAN=$(TOP_BUILD)/floorplan \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-# Saves the stage's DEF and netlist and reports timing at the slow corner.
-# A stage whose report fails loses its database, so that make redoes it.
+# Saves the stage's DEF and netlist and reports timing at one corner: setup
+# at the slow one, hold at the fast one. A stage whose report fails loses
+# its database, so that make redoes it.
 define top_report
-	cd $(TOP_BUILD)/$(1) && TOP_DB=altmuhl_mf.odb TOP_STAGE=$(1) TOP_SDC_FILE=altmuhl_mf.sdc \
-	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) \
-	  $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/report.tcl > report.log 2>&1 \
-	  || { tail -20 report.log; rm -f altmuhl_mf.odb; exit 1; }
-	grep -E '^(report|worst|utilization)' $(TOP_BUILD)/$(1)/report.log
+	cd $(TOP_BUILD)/$(1) && TOP_DB=altmuhl_mf.odb TOP_STAGE=$(1) TOP_SDC_FILE=$(TOP_SDC) \
+	  TOP_CORNER=$(2) TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) \
+	  $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/report.tcl > report_$(2).log 2>&1 \
+	  || { tail -20 report_$(2).log; rm -f altmuhl_mf.odb; exit 1; }
+	grep -E '^(report|worst|utilization|clock)' $(TOP_BUILD)/$(1)/report_$(2).log
 endef
 
-.PHONY: floorplan-top place-top
+.PHONY: floorplan-top place-top cts-top route-top gds-top
 
 # ==========================================================================
 # Floorplan
@@ -74,7 +79,7 @@ $(TOP_BUILD)/floorplan/altmuhl_mf.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(TOP_FLOW) do-1_synth do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_BUILD)/floorplan/altmuhl_mf.sdc
-	$(call top_report,floorplan)
+	$(call top_report,floorplan,slow)
 
 floorplan-top: $(TOP_BUILD)/floorplan/altmuhl_mf.odb
 
@@ -100,7 +105,7 @@ $(TOP_BUILD)/place/altmuhl_mf.odb: $(TOP_BUILD)/place/inputs.sha
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place/altmuhl_mf.sdc
-	$(call top_report,place)
+	$(call top_report,place,slow)
 	set -o pipefail; $(PYTHON) $(ROOT)/scripts/check_floorplan.py \
 	  --plan $(TOP_BUILD)/floorplan/altmuhl_mf_floorplan.json \
 	  --def $(TOP_BUILD)/place/altmuhl_mf.def --config $(TOP_DIR)/config.mk \
@@ -114,3 +119,75 @@ $(TOP_BUILD)/place/altmuhl_mf.odb: $(TOP_BUILD)/place/inputs.sha
 	  || { tail -20 picture.log; rm -f $@; exit 1; }
 
 place-top: $(TOP_BUILD)/place/altmuhl_mf.odb
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+TOP_CTS_INPUTS := $(TOP_BUILD)/place/altmuhl_mf.odb $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk \
+	$(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl $(TOP_DIR)/report.tcl
+
+$(eval $(call content_stamp,$(TOP_BUILD)/cts/inputs.sha,$(TOP_CTS_INPUTS),$(TOP_VIEWS)))
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/altmuhl_mf.odb
+
+$(TOP_BUILD)/cts/altmuhl_mf.odb: $(TOP_BUILD)/cts/inputs.sha
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/place/altmuhl_mf.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_BUILD)/place/altmuhl_mf.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_FLOW) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	cp $(TOP_RESULTS)/4_cts.sdc $(TOP_BUILD)/cts/altmuhl_mf.sdc
+	$(call top_report,cts,slow)
+	$(call top_report,cts,fast)
+
+cts-top: $(TOP_BUILD)/cts/altmuhl_mf.odb
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+TOP_ROUTE_INPUTS := $(TOP_BUILD)/cts/altmuhl_mf.odb $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk \
+	$(TOP_DIR)/final.tcl $(TOP_DIR)/report.tcl $(TOP_DIR)/picture.tcl
+
+$(eval $(call content_stamp,$(TOP_BUILD)/route/inputs.sha,$(TOP_ROUTE_INPUTS),$(TOP_VIEWS)))
+$(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/altmuhl_mf.odb
+
+# Global and detailed routing with antenna repair, fill cells and the
+# final report, then the routed DEF, timing and picture
+$(TOP_BUILD)/route/altmuhl_mf.odb: $(TOP_BUILD)/route/inputs.sha
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/cts/altmuhl_mf.odb $(TOP_RESULTS)/4_cts.odb
+	cp $(TOP_BUILD)/cts/altmuhl_mf.sdc $(TOP_RESULTS)/4_cts.sdc
+	$(TOP_FLOW) do-route do-finish
+	{ grep -h 'GRT-9038' $(TOP_LOGS)/5_1_grt.log | tail -1; \
+	  grep -h 'GRT-9011' $(TOP_LOGS)/5_1_grt.log | tail -1; \
+	  grep -h 'DRT-0199' $(TOP_LOGS)/5_2_route.log | tail -1; \
+	  grep -h 'ANT-000[12]' $(TOP_LOGS)/5_2_route.log | tail -2; } | tee $(TOP_BUILD)/route/route.txt
+	grep -q 'DRT-0199.*violations = 0\.' $(TOP_BUILD)/route/route.txt \
+	  || { echo "route: the router left DRC violations"; exit 1; }
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_BUILD)/route/altmuhl_mf.sdc
+	cp $(TOP_RESULTS)/6_final.odb $@
+	$(call top_report,route,slow)
+	$(call top_report,route,fast)
+	mkdir -p $(dir $(TOP_ROUTED_PICTURE))
+	cd $(TOP_BUILD)/route && QT_QPA_PLATFORM=offscreen TOP_DEF=altmuhl_mf.def TOP_PICTURE_KIND=routed \
+	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) TOP_PICTURE=$(TOP_ROUTED_PICTURE) \
+	  openroad -no_init -exit $(TOP_DIR)/picture.tcl > picture.log 2>&1 \
+	  || { tail -20 picture.log; rm -f $@; exit 1; }
+
+route-top: $(TOP_BUILD)/route/altmuhl_mf.odb
+
+# ==========================================================================
+# GDS
+# ==========================================================================
+
+$(eval $(call content_stamp,$(TOP_BUILD)/route/gds_inputs.sha,$(TOP_BUILD)/route/altmuhl_mf.odb $(TOP_ENGINE_GDS),))
+$(TOP_BUILD)/route/gds_inputs.sha: $(TOP_BUILD)/route/altmuhl_mf.odb
+
+# The cells' and the engine's layouts are merged into the routed DEF
+$(TOP_BUILD)/route/altmuhl_mf.gds: $(TOP_BUILD)/route/gds_inputs.sha
+	test -f $(TOP_ENGINE_GDS) || { echo "gds: no engine layout at $(TOP_ENGINE_GDS)"; exit 1; }
+	$(TOP_FLOW) do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+gds-top: $(TOP_BUILD)/route/altmuhl_mf.gds

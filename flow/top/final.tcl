@@ -1,0 +1,8 @@
+# ==========================================================================
+# final.tcl : top-level steps before the final report
+# ==========================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. They take the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
