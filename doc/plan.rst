@@ -109,8 +109,13 @@ the parser never waits for a job that has vanished. The enable bit resets to
 Every SRAM is ``fakeram_256x128``: 256 words of 128 bits, one port, no write
 mask, 16.72 x 84 um, pins on the west edge in M4, and a typical timing view
 only. Each sits in a wrapper (``mf_sram``) that turns the enable off in test
-mode and registers the read word at the macro. The wrapper has no input
-register, because the macro samples its own inputs at the clock edge.
+mode and registers the read word at the macro. A history bank's wrapper
+rotates the word by the request's byte offset and masks it to the bank's
+part of the window before that register, in the cycle of the SRAM access,
+and a link bank's wrapper clears its word in every cycle that follows no
+read, so that the return bus is a plain OR of the banks. The wrapper has no
+input register, because the macro samples its own inputs at the clock
+edge.
 
 The mapping per partition is given in the following table. Positions are
 16-bit counters per context.
@@ -197,8 +202,9 @@ Cycle Stage     Work
 ===== ========= ================================================================
 0     issue     next candidate and length, link and history addresses
 1     grant     arbitration and crossbar, the macro samples address and enable
-2     read      SRAM access (218 ps typical, 240 ps derated), word registered
-3     return    history banks rotate their part of the window, return bus
+2     read      SRAM access (218 ps typical, 240 ps derated), history banks
+                rotate and mask their part of the window, word registered
+3     return    OR of the banks' parts, return bus to the walker
 4     compare   byte equality of ``COMPARE_BYTES`` lanes
 5     order     first mismatch, order byte, new common length
 6     decide    direction, re-link write, next candidate, match record

@@ -3,7 +3,8 @@
 // ==========================================================================
 
 module mf_crossbar #(
-  parameter int COMPARE_BYTES = 16
+  parameter int COMPARE_BYTES = 16,
+  parameter int PART_BYTES    = (COMPARE_BYTES < 16) ? COMPARE_BYTES : 16
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -34,7 +35,9 @@ module mf_crossbar #(
   output logic [7:0]                           hist_we,
   output logic [7:0][7:0]                      hist_addr,
   output logic [7:0][127:0]                    hist_wdata,
-  input  logic [7:0][127:0]                    hist_rdata,
+  output logic [7:0][3:0]                      hist_rotate,
+  output logic [7:0][PART_BYTES-1:0]           hist_keep,
+  input  logic [7:0][PART_BYTES*8-1:0]         hist_rdata,
   output logic [7:0]                           link_ce,
   output logic [7:0]                           link_we,
   output logic [7:0][7:0]                      link_addr,
@@ -81,35 +84,31 @@ module mf_crossbar #(
   // History read tags
   // --------------------------------------------------------------------------
 
-  logic [7:0]            grant_valid;
-  logic [7:0][1:0]       grant_walker;
-  logic [7:0][3:0]       grant_offset;
-  logic [7:0][1:0]       grant_word;
-  logic [7:0]            read_valid;
-  logic [7:0][1:0]       read_walker;
-  logic [7:0][3:0]       read_offset;
-  logic [7:0][LANES-1:0] read_lanes;
+  // Every bank keeps its own copy of the granted walker's offset and tag, so
+  // no register drives the alignment or return muxes of more than one bank.
+  logic [7:0][3:0] grant_owner;
+  logic [7:0][3:0] grant_offset;
+  logic [7:0][1:0] grant_word;
+  logic [7:0][3:0] read_owner;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
       if (!rst_n) begin
-        grant_valid[b] <= 1'b0;
-        read_valid[b]  <= 1'b0;
+        grant_owner[b] <= 4'b0;
+        read_owner[b]  <= 4'b0;
       end else begin
-        grant_valid[b] <= |hist_select[b] & ~write_mask[b];
-        read_valid[b]  <= grant_valid[b];
+        grant_owner[b] <= hist_select[b] & {4{~write_mask[b]}};
+        read_owner[b]  <= grant_owner[b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      grant_walker[b] <= 2'b0;
       grant_offset[b] <= 4'b0;
       grant_word[b]   <= 2'b0;
       for (int w = 0; w < 4; w++) begin
         if (hist_select[b][w]) begin
-          grant_walker[b] <= 2'(w);
           grant_offset[b] <= hist_offset[w];
           grant_word[b]   <= 2'(3'(b) - hist_first_bank[w]);
         end
@@ -117,13 +116,24 @@ module mf_crossbar #(
     end
   end
 
-  // Lanes of the window held by each bank
-  always_ff @(posedge clk) begin
+  // --------------------------------------------------------------------------
+  // History alignment at the macro
+  // --------------------------------------------------------------------------
+
+  // Lane i of the window is byte (offset + i) of the words from the first
+  // bank on. After the bank's rotation it sits in byte i mod 16 of the part,
+  // so the part is kept to 16 bytes and a wider window marks its upper lanes.
+  logic [7:0][PART_BYTES-1:0] lower_lanes;
+  logic [7:0][PART_BYTES-1:0] upper_lanes;
+
+  always_comb begin
     for (int b = 0; b < 8; b++) begin
-      read_walker[b] <= grant_walker[b];
-      read_offset[b] <= grant_offset[b];
-      for (int i = 0; i < LANES; i++)
-        read_lanes[b][i] <= (6'(grant_offset[b]) + 6'(i)) >> 4 == 6'(grant_word[b]);
+      hist_rotate[b] = grant_offset[b];
+      for (int j = 0; j < PART_BYTES; j++) begin
+        lower_lanes[b][j] = (6'(grant_offset[b]) + 6'(j)) >> 4 == 6'(grant_word[b]);
+        upper_lanes[b][j] = (j + 16 < LANES) && ((6'(grant_offset[b]) + 6'(j + 16)) >> 4 == 6'(grant_word[b]));
+      end
+      hist_keep[b] = lower_lanes[b] | upper_lanes[b];
     end
   end
 
@@ -133,22 +143,28 @@ module mf_crossbar #(
 
   logic [7:0][LANES*8-1:0] bank_part;
 
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      logic [255:0] doubled;
-      logic [127:0] rotated;
-      doubled = {hist_rdata[b], hist_rdata[b]};
-      rotated = 128'(doubled >> {read_offset[b], 3'b000});
-      for (int i = 0; i < LANES; i++)
-        bank_part[b][8*i +: 8] = rotated[8*(i % 16) +: 8] & {8{read_lanes[b][i] & read_valid[b]}};
+  if (LANES > 16) begin : g_wide
+    logic [7:0][PART_BYTES-1:0] read_upper;
+
+    always_ff @(posedge clk) begin
+      read_upper <= upper_lanes;
     end
+
+    always_comb begin
+      for (int b = 0; b < 8; b++)
+        for (int i = 0; i < LANES; i++)
+          bank_part[b][8*i +: 8] = hist_rdata[b][8*(i % 16) +: 8]
+                                   & {8{read_upper[b][i % 16] == (i >= 16)}};
+    end
+  end else begin : g_narrow
+    assign bank_part = hist_rdata;
   end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       return_hist[w] = '0;
       for (int b = 0; b < 8; b++)
-        return_hist[w] = return_hist[w] | (bank_part[b] & {(LANES*8){read_walker[b] == 2'(w)}});
+        return_hist[w] = return_hist[w] | (bank_part[b] & {(LANES*8){read_owner[b][w]}});
     end
   end
 
@@ -210,26 +226,12 @@ module mf_crossbar #(
   // Link read return
   // --------------------------------------------------------------------------
 
-  // At most one link read is granted per cycle, so its bank number follows
-  // the grant and selects the word on the one return bus.
-  logic [7:0] link_grant_bank;
-  logic [7:0] link_read_bank;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      link_grant_bank <= 8'b0;
-      link_read_bank  <= 8'b0;
-    end else begin
-      for (int b = 0; b < 8; b++)
-        link_grant_bank[b] <= |link_read_select[b];
-      link_read_bank <= link_grant_bank;
-    end
-  end
-
+  // At most one link read is granted per cycle, and a link bank clears its
+  // read word after the one cycle that it is due, so the bus needs no select.
   always_comb begin
     return_link = 128'b0;
     for (int b = 0; b < 8; b++)
-      return_link = return_link | (link_rdata[b] & {128{link_read_bank[b]}});
+      return_link = return_link | link_rdata[b];
   end
 
 endmodule

@@ -177,23 +177,29 @@ module mf_engine #(
   );
 
   mf_sram u_head0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (head_ce[0]),
-    .we        (head_we[0]),
-    .addr      (head_addr[0]),
-    .wdata     (head_wdata[0]),
-    .rdata     (head_rdata[0])
+    .clk         (clk),
+    .rst_n       (unit_reset[1]),
+    .test_mode   (test_mode),
+    .ce          (head_ce[0]),
+    .we          (head_we[0]),
+    .addr        (head_addr[0]),
+    .wdata       (head_wdata[0]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (head_rdata[0])
   );
 
   mf_sram u_head1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (head_ce[1]),
-    .we        (head_we[1]),
-    .addr      (head_addr[1]),
-    .wdata     (head_wdata[1]),
-    .rdata     (head_rdata[1])
+    .clk         (clk),
+    .rst_n       (unit_reset[1]),
+    .test_mode   (test_mode),
+    .ce          (head_ce[1]),
+    .we          (head_we[1]),
+    .addr        (head_addr[1]),
+    .wdata       (head_wdata[1]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (head_rdata[1])
   );
 
   // --------------------------------------------------------------------------
@@ -275,18 +281,23 @@ module mf_engine #(
   // Bank arbiter and crossbar
   // --------------------------------------------------------------------------
 
-  logic [7:0]        write_mask;
-  logic [7:0]        link_busy;
-  logic [7:0]        hist_ce;
-  logic [7:0]        hist_we;
-  logic [7:0][7:0]   hist_addr;
-  logic [7:0][127:0] hist_wdata;
-  logic [7:0][127:0] hist_rdata;
-  logic [7:0]        link_ce;
-  logic [7:0]        link_we;
-  logic [7:0][7:0]   link_addr;
-  logic [7:0][127:0] link_wdata;
-  logic [7:0][127:0] link_rdata;
+  // Bytes of the window that one history bank returns
+  localparam int PART_BYTES = (COMPARE_BYTES < 16) ? COMPARE_BYTES : 16;
+
+  logic [7:0]                   write_mask;
+  logic [7:0]                   link_busy;
+  logic [7:0]                   hist_ce;
+  logic [7:0]                   hist_we;
+  logic [7:0][7:0]              hist_addr;
+  logic [7:0][127:0]            hist_wdata;
+  logic [7:0][3:0]              hist_rotate;
+  logic [7:0][PART_BYTES-1:0]   hist_keep;
+  logic [7:0][PART_BYTES*8-1:0] hist_rdata;
+  logic [7:0]                   link_ce;
+  logic [7:0]                   link_we;
+  logic [7:0][7:0]              link_addr;
+  logic [7:0][127:0]            link_wdata;
+  logic [7:0][127:0]            link_rdata;
 
   mf_bank_arbiter u_arbiter (
     .clk        (clk),
@@ -301,7 +312,8 @@ module mf_engine #(
   );
 
   mf_crossbar #(
-    .COMPARE_BYTES (COMPARE_BYTES)
+    .COMPARE_BYTES (COMPARE_BYTES),
+    .PART_BYTES    (PART_BYTES)
   ) u_crossbar (
     .clk             (clk),
     .rst_n           (unit_reset[7]),
@@ -326,6 +338,8 @@ module mf_engine #(
     .hist_we         (hist_we),
     .hist_addr       (hist_addr),
     .hist_wdata      (hist_wdata),
+    .hist_rotate     (hist_rotate),
+    .hist_keep       (hist_keep),
     .hist_rdata      (hist_rdata),
     .link_ce         (link_ce),
     .link_we         (link_we),
@@ -340,164 +354,244 @@ module mf_engine #(
   // History and link macros
   // --------------------------------------------------------------------------
 
-  mf_sram u_hist0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[0]),
-    .we        (hist_we[0]),
-    .addr      (hist_addr[0]),
-    .wdata     (hist_wdata[0]),
-    .rdata     (hist_rdata[0])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist0 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[0]),
+    .we          (hist_we[0]),
+    .addr        (hist_addr[0]),
+    .wdata       (hist_wdata[0]),
+    .read_rotate (hist_rotate[0]),
+    .read_keep   (hist_keep[0]),
+    .rdata       (hist_rdata[0])
   );
 
-  mf_sram u_hist1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[1]),
-    .we        (hist_we[1]),
-    .addr      (hist_addr[1]),
-    .wdata     (hist_wdata[1]),
-    .rdata     (hist_rdata[1])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist1 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[1]),
+    .we          (hist_we[1]),
+    .addr        (hist_addr[1]),
+    .wdata       (hist_wdata[1]),
+    .read_rotate (hist_rotate[1]),
+    .read_keep   (hist_keep[1]),
+    .rdata       (hist_rdata[1])
   );
 
-  mf_sram u_hist2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[2]),
-    .we        (hist_we[2]),
-    .addr      (hist_addr[2]),
-    .wdata     (hist_wdata[2]),
-    .rdata     (hist_rdata[2])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist2 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[2]),
+    .we          (hist_we[2]),
+    .addr        (hist_addr[2]),
+    .wdata       (hist_wdata[2]),
+    .read_rotate (hist_rotate[2]),
+    .read_keep   (hist_keep[2]),
+    .rdata       (hist_rdata[2])
   );
 
-  mf_sram u_hist3 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[3]),
-    .we        (hist_we[3]),
-    .addr      (hist_addr[3]),
-    .wdata     (hist_wdata[3]),
-    .rdata     (hist_rdata[3])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist3 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[3]),
+    .we          (hist_we[3]),
+    .addr        (hist_addr[3]),
+    .wdata       (hist_wdata[3]),
+    .read_rotate (hist_rotate[3]),
+    .read_keep   (hist_keep[3]),
+    .rdata       (hist_rdata[3])
   );
 
-  mf_sram u_hist4 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[4]),
-    .we        (hist_we[4]),
-    .addr      (hist_addr[4]),
-    .wdata     (hist_wdata[4]),
-    .rdata     (hist_rdata[4])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist4 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[4]),
+    .we          (hist_we[4]),
+    .addr        (hist_addr[4]),
+    .wdata       (hist_wdata[4]),
+    .read_rotate (hist_rotate[4]),
+    .read_keep   (hist_keep[4]),
+    .rdata       (hist_rdata[4])
   );
 
-  mf_sram u_hist5 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[5]),
-    .we        (hist_we[5]),
-    .addr      (hist_addr[5]),
-    .wdata     (hist_wdata[5]),
-    .rdata     (hist_rdata[5])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist5 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[5]),
+    .we          (hist_we[5]),
+    .addr        (hist_addr[5]),
+    .wdata       (hist_wdata[5]),
+    .read_rotate (hist_rotate[5]),
+    .read_keep   (hist_keep[5]),
+    .rdata       (hist_rdata[5])
   );
 
-  mf_sram u_hist6 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[6]),
-    .we        (hist_we[6]),
-    .addr      (hist_addr[6]),
-    .wdata     (hist_wdata[6]),
-    .rdata     (hist_rdata[6])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist6 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[6]),
+    .we          (hist_we[6]),
+    .addr        (hist_addr[6]),
+    .wdata       (hist_wdata[6]),
+    .read_rotate (hist_rotate[6]),
+    .read_keep   (hist_keep[6]),
+    .rdata       (hist_rdata[6])
   );
 
-  mf_sram u_hist7 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (hist_ce[7]),
-    .we        (hist_we[7]),
-    .addr      (hist_addr[7]),
-    .wdata     (hist_wdata[7]),
-    .rdata     (hist_rdata[7])
+  mf_sram #(
+    .READ_BYTES (PART_BYTES)
+  ) u_hist7 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (hist_ce[7]),
+    .we          (hist_we[7]),
+    .addr        (hist_addr[7]),
+    .wdata       (hist_wdata[7]),
+    .read_rotate (hist_rotate[7]),
+    .read_keep   (hist_keep[7]),
+    .rdata       (hist_rdata[7])
   );
 
-  mf_sram u_link0 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[0]),
-    .we        (link_we[0]),
-    .addr      (link_addr[0]),
-    .wdata     (link_wdata[0]),
-    .rdata     (link_rdata[0])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link0 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[0]),
+    .we          (link_we[0]),
+    .addr        (link_addr[0]),
+    .wdata       (link_wdata[0]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[0])
   );
 
-  mf_sram u_link1 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[1]),
-    .we        (link_we[1]),
-    .addr      (link_addr[1]),
-    .wdata     (link_wdata[1]),
-    .rdata     (link_rdata[1])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link1 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[1]),
+    .we          (link_we[1]),
+    .addr        (link_addr[1]),
+    .wdata       (link_wdata[1]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[1])
   );
 
-  mf_sram u_link2 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[2]),
-    .we        (link_we[2]),
-    .addr      (link_addr[2]),
-    .wdata     (link_wdata[2]),
-    .rdata     (link_rdata[2])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link2 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[2]),
+    .we          (link_we[2]),
+    .addr        (link_addr[2]),
+    .wdata       (link_wdata[2]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[2])
   );
 
-  mf_sram u_link3 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[3]),
-    .we        (link_we[3]),
-    .addr      (link_addr[3]),
-    .wdata     (link_wdata[3]),
-    .rdata     (link_rdata[3])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link3 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[3]),
+    .we          (link_we[3]),
+    .addr        (link_addr[3]),
+    .wdata       (link_wdata[3]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[3])
   );
 
-  mf_sram u_link4 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[4]),
-    .we        (link_we[4]),
-    .addr      (link_addr[4]),
-    .wdata     (link_wdata[4]),
-    .rdata     (link_rdata[4])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link4 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[4]),
+    .we          (link_we[4]),
+    .addr        (link_addr[4]),
+    .wdata       (link_wdata[4]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[4])
   );
 
-  mf_sram u_link5 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[5]),
-    .we        (link_we[5]),
-    .addr      (link_addr[5]),
-    .wdata     (link_wdata[5]),
-    .rdata     (link_rdata[5])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link5 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[5]),
+    .we          (link_we[5]),
+    .addr        (link_addr[5]),
+    .wdata       (link_wdata[5]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[5])
   );
 
-  mf_sram u_link6 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[6]),
-    .we        (link_we[6]),
-    .addr      (link_addr[6]),
-    .wdata     (link_wdata[6]),
-    .rdata     (link_rdata[6])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link6 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[6]),
+    .we          (link_we[6]),
+    .addr        (link_addr[6]),
+    .wdata       (link_wdata[6]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[6])
   );
 
-  mf_sram u_link7 (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .ce        (link_ce[7]),
-    .we        (link_we[7]),
-    .addr      (link_addr[7]),
-    .wdata     (link_wdata[7]),
-    .rdata     (link_rdata[7])
+  mf_sram #(
+    .CLEAR (1'b1)
+  ) u_link7 (
+    .clk         (clk),
+    .rst_n       (unit_reset[7]),
+    .test_mode   (test_mode),
+    .ce          (link_ce[7]),
+    .we          (link_we[7]),
+    .addr        (link_addr[7]),
+    .wdata       (link_wdata[7]),
+    .read_rotate (4'd0),
+    .read_keep   (16'hffff),
+    .rdata       (link_rdata[7])
   );
 
 
