@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# check_flow.py : hold layout stages to slack, DRC and pending rows
+# ==========================================================================
+
+import argparse
+import re
+import sys
+import tempfile
+from pathlib import Path
+
+STAGES = ["route", "cts", "place"]
+
+SETUP_PATTERNS = [
+    re.compile(r"^worst setup slack\s+(-?[\d.]+)\s*ps", re.M),
+    re.compile(r"^worst slack max\s+(-?[\d.]+)", re.M),
+]
+HOLD_PATTERNS = [
+    re.compile(r"^worst hold slack\s+(-?[\d.]+)\s*ps", re.M),
+    re.compile(r"^worst slack min\s+(-?[\d.]+)", re.M),
+]
+DRC_PATTERN = re.compile(r"Number of violations = (\d+)")
+
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+def last_stage(build, level):
+    for stage in STAGES:
+        folder = build / level / stage
+        if (folder / f"{level}.odb").exists():
+            return stage, folder
+    return None, None
+
+
+def first_figure(patterns, texts):
+    for pattern in patterns:
+        for text in texts:
+            match = pattern.search(text)
+            if match:
+                return float(match.group(1))
+    return None
+
+
+def read_figures(level, stage, folder):
+    timing = [p.read_text(errors="replace") for p in sorted(folder.glob("timing.rpt"))]
+    timing += [p.read_text(errors="replace") for p in sorted(folder.glob("report_slow.log"))]
+    hold_texts = [p.read_text(errors="replace") for p in sorted(folder.glob("report_fast.log"))]
+    hold_texts += timing
+
+    figures = {
+        "setup": first_figure(SETUP_PATTERNS, timing),
+        "hold": first_figure(HOLD_PATTERNS, hold_texts),
+        "drc": None,
+    }
+    if stage == "route":
+        logs = sorted(folder.glob("*.txt")) + sorted(folder.glob("*.log"))
+        logs += sorted(folder.parent.glob("orfs/logs/*/*/*/5_2_route.log"))
+        counts = []
+        for log in logs:
+            counts += [int(n) for n in DRC_PATTERN.findall(log.read_text(errors="replace"))]
+        if counts:
+            figures["drc"] = counts[-1]
+    return figures
+
+
+# --------------------------------------------------------------------------
+# Pending rows
+# --------------------------------------------------------------------------
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def judge(level, stage, figures, keys):
+    failures = []
+    lines = []
+    for name in ("setup", "hold", "drc"):
+        value = figures[name]
+        key = f"flow-{level}-{name}"
+        if value is None:
+            if name == "drc" and stage != "route":
+                continue
+            failures.append(f"{level} {stage}: no {name} figure in the stage's reports")
+            continue
+        bad = value > 0 if name == "drc" else value < 0
+        unit = "" if name == "drc" else " ps"
+        state = "listed" if bad and key in keys else ("FAIL" if bad else "ok")
+        lines.append(f"{level:11s} {stage:6s} {name:6s} {value:10.1f}{unit:3s} {state}")
+        if bad and key not in keys:
+            failures.append(f"{level} {stage}: {name} {value}{unit}, and signoff/pending has no row {key}")
+    return lines, failures
+
+
+def run(build, levels, pending):
+    keys = pending_keys(pending)
+    failures = []
+    for level in levels:
+        stage, folder = last_stage(build, level)
+        if stage is None:
+            failures.append(f"{level}: no placed, clock-tree or routed database")
+            continue
+        lines, level_failures = judge(level, stage, read_figures(level, stage, folder), keys)
+        print("\n".join(lines))
+        failures += level_failures
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print("FLOW CHECK " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+# --------------------------------------------------------------------------
+# Self-test on made-up reports
+# --------------------------------------------------------------------------
+
+def selftest():
+    with tempfile.TemporaryDirectory() as scratch:
+        build = Path(scratch) / "build"
+        pending = Path(scratch) / "pending"
+        folder = build / "blk" / "route"
+        folder.mkdir(parents=True)
+        (folder / "blk.odb").write_text("")
+        (folder / "timing.rpt").write_text("worst setup slack  -12.5 ps\nworst hold slack   3.0 ps\n")
+        (folder / "route.txt").write_text("[INFO DRT-0199]   Number of violations = 4.\n")
+
+        pending.write_text("")
+        unlisted = run(build, ["blk"], pending)
+        pending.write_text("flow-blk-setup  -12.5 ps\nflow-blk-drc  4 markers\n")
+        listed = run(build, ["blk"], pending)
+        (folder / "timing.rpt").write_text("nothing here\n")
+        unread = run(build, ["blk"], pending)
+    ok = unlisted == 1 and listed == 0 and unread == 1
+    print("SELFTEST " + ("PASS" if ok else "FAIL"))
+    return 0 if ok else 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("levels", nargs="*", default=["mf_engine", "altmuhl_mf"])
+    args = parser.parse_args()
+    if args.selftest:
+        return selftest()
+    return run(Path(args.build), args.levels, Path(args.pending))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
