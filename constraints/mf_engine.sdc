@@ -138,3 +138,10 @@ if {!$signoff_run} {
   set_max_delay 10000.0 -from $test_inputs
   set_max_delay 10000.0 -to   $test_outputs
 }
+
+# In functional operation scan_en is held at 0, so the last flop of each
+# chain only carries functional data, which scan_out does not deliver. The
+# scan outputs are released in this mode and timed in the shift mode.
+if {$signoff_run && $mode eq "func"} {
+  set_false_path -to $test_outputs
+}
