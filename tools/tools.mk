@@ -176,6 +176,8 @@ early_input = $(call first_file,$(2) $(BUILD)/$(1)/synth/$(1).v)
 
 .PHONY: ci ci-bench ci-layout ci-early ci-equiv ci-floorplan
 ci:
+	$(MAKE) ci-tools
+	$(MAKE) ci-model
 	$(MAKE) ci-bench
 	$(MAKE) synth-engine
 	$(MAKE) synth-top
@@ -183,19 +185,32 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-equiv
 	$(MAKE) ci-floorplan
+	$(MAKE) checks
+
+# Every tool that the run calls must be on the machine
+ci-tools:
+	@for command in $(SYNTH_EXE) $(PNR_EXE) $(SIM_EXE) $(EQUIV_EXE) $(SIGNOFF) openroad $(PYTHON); do \
+	  command -v $$command > /dev/null || { echo "ci: $$command is not installed"; exit 1; }; \
+	done
+	@test -d $(PLATFORM_DIR) || { echo "ci: the asap7 platform is missing"; exit 1; }
+
+# The model's tests, and the cases rewritten by their generator unchanged
+ci-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_mfmodel.py
+	$(PYTHON) -B model/gencases.py > /dev/null
+	git diff --exit-code --stat tests/cases
 
 ci-bench:
-	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench --out $(BUILD)/signoff/mf_engine.bench
-	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench --out $(BUILD)/signoff/altmuhl_mf.bench
+	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mf_engine.bench
+	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
 
+# Both levels through detailed routing, then slack, hold and router DRC of
+# the last stage against signoff/pending
 ci-layout:
-	@for target in place-engine views-engine place-top; do \
-	  if $(call has_target,$$target); then \
-	    $(MAKE) $$target || exit 1; \
-	  else \
-	    echo "ci: no target $$target, the layout stops before it"; \
-	  fi; \
-	done
+	$(MAKE) route-engine
+	$(MAKE) views-engine
+	$(MAKE) route-top
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) mf_engine altmuhl_mf
 
 ci-early:
 	$(SIGNOFF) run signoff/mf_engine.toml --out $(BUILD)/signoff/mf_engine.early \
