@@ -169,7 +169,7 @@ $(ENGINE_BUILD)/views/inputs.sha: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE)/mf_engine
 	$(call engine_stamp,$@,$(ENGINE_VIEW_INPUTS))
 
 $(ENGINE_BUILD)/views/mf_engine.lef: $(ENGINE_BUILD)/views/inputs.sha
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  cd $(ENGINE_BUILD)/views && ENGINE_DB=../$(ENGINE_VIEW_STAGE)/mf_engine.odb \
 	    ENGINE_SDC_FILE=$(ENGINE_SDC) ENGINE_CORNER=$$corner ENGINE_STAGE=$(ENGINE_VIEW_STAGE) \
 	    ENGINE_PLATFORM=$(ENGINE_PLATFORM) \

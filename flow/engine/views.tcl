@@ -5,7 +5,7 @@
 set platform $::env(ENGINE_PLATFORM)
 set corner   $::env(ENGINE_CORNER)
 set stage    $::env(ENGINE_STAGE)
-set process  [dict get {slow SS fast FF} $corner]
+set process  [dict get {slow SS typical TT fast FF} $corner]
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_engine_views $platform $process
