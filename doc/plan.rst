@@ -355,21 +355,28 @@ The engine's area at the planned 62% utilization is derived in the following
 table. The cell area is the estimate of the plan and is replaced by the
 synthesized figure in ``runs/``.
 
-================================= ===================================
-Item                              Area
-================================= ===================================
-18 macros of 16.72 x 84 um        25,281 um2
-Standard cells (estimate)         8,200 um2
-Sum                               33,481 um2
-Core at 62%                       54,000 um2, for example 270 x 200 um
-================================= ===================================
+================================= ======================= =========================
+Item                              Plan                    Layout (run engine-route-1)
+================================= ======================= =========================
+18 macros of 16.72 x 84 um        25,281 um2              25,281 um2
+Standard cells with scan flops    8,200 um2 (estimate)    11,886 um2
+Sum                               33,481 um2              37,167 um2
+Core at 62%                       54,000 um2, 270 x 200   61,260 um2, 291.3 x 210.3
+Band between the macro rows       30 um                   40 um
+================================= ======================= =========================
+
+The band was widened from 30 to 40 um because global routing overflowed
+with 30 um (69,779 overflows): the band carries the read and write buses of
+all 16 history and link macros and the return bus to the walkers. The cells
+came out 45% above the plan's estimate, because registers are kept one to
+one with the RTL for the equivalence checks and every flop is a scan flop.
 
 The macros stand in a north row and a south row of nine. History banks fill
 one row and link banks the other, and the head banks stand nearest the
 spine-side edge beside the stager. Macros are paired back to back, one R0 and
-one MY, so that each pin channel serves two macros. Two 84 um rows in a
-200 um engine leave a band of about 30 um, which holds only the arbiters, the
-macro-side read registers and the return bus. The walkers, compare
+one MY, so that each pin channel serves two macros. Two 84 um rows leave a
+band of 40 um, which holds only the arbiters, the crossbar, the macro-side
+read registers and the return bus. The walkers, compare
 datapaths, stager and packer fill the full-height region on the spine side.
 No region is placed above 65% density.
 

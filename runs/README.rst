@@ -16,4 +16,7 @@ Run            Level      Stage        WNS      TNS     Hold    Overflow   DRC  
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 synth-sizing   mf_engine  synthesis    -161     -       -       -          -      -             ``synth-sizing.rst``
 top-place-1    altmuhl_mf placement    -835     -       +36     -          -      329,697 core  ``top-place-1.rst``
+engine-route-1 mf_engine  routing      +8.1     0       +6.2    10         0      61,260 core   ``engine-route-1.rst``
+engine-route-1 mf_engine  sign-off     +18.8    0       +8.1    -          -      -             slack and electrical only
+top-route-1    altmuhl_mf routing      -1468    -2.5e6  +12.8   1          0      -             ``top-route-1.rst``
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
