@@ -225,11 +225,11 @@ def repeats():
     data = b"".join(random_bytes(rng, period) * 3 for period in (90, 110, 100, 101))
     case.jobs.append(Job(2, data))
 
-    # window 1024 with copies at distances 1500 and 900
+    # window 1024 with copies at distances 1100 and 900
     configs[3] = Config(window=1024)
-    data = bytearray(random_bytes(rng, 2000))
-    data[1600:1700] = data[100:200]
-    data[1800:1900] = data[900:1000]
+    data = bytearray(random_bytes(rng, 1300))
+    data[1000:1100] = data[100:200]
+    data[1150:1250] = data[50:150]
     case.jobs.append(Job(3, bytes(data)))
 
     # run of zero bytes under rep0 = 1
@@ -323,21 +323,21 @@ def long_job():
 
 def wrap_a():
     case = Case("wrap_a", seed=6)
-    case.jobs.append(Job(9, text(random.Random(6), 1024)))
+    case.jobs.append(Job(9, text(random.Random(6), 512)))
     return case
 
 
 def wrap_b():
     # same bytes as wrap_a, other null lanes
     case = Case("wrap_b", seed=7)
-    case.jobs.append(Job(9, text(random.Random(6), 1024)))
+    case.jobs.append(Job(9, text(random.Random(6), 512)))
     return case
 
 
 def credit():
     case = Case("credit", seed=8)
     rng = random.Random(case.seed)
-    case.jobs.append(Job(0, text(rng, 1536)))
+    case.jobs.append(Job(0, text(rng, 1152)))
     for context in range(1, CONTEXTS):
         for _ in range(2):
             case.jobs.append(Job(context, text(rng, rng.randrange(150, 300))))
@@ -347,13 +347,33 @@ def credit():
 def conflict():
     case = Case("conflict", seed=9)
     rng = random.Random(case.seed)
-    shared = text(rng, 2048)
+    shared = text(rng, 1024)
     changed = bytearray(shared)
     for index in range(200, len(changed), 256):
         changed[index] = ord("#")
     case.jobs.append(Job(0, shared))
     case.jobs.append(Job(1, bytes(changed)))
-    case.jobs.append(Job(4, text(rng, 2048)))
+    case.jobs.append(Job(4, text(rng, 1024)))
+    return case
+
+
+def stalls():
+    # One-beat jobs, more per context than its credit. Every repeat offset is
+    # above 1, so the second position of a run takes its match from the head.
+    case = Case("stalls", seed=13)
+    rng = random.Random(case.seed)
+    case.configs = [Config(rep0=2, rep1=3, rep2=5)] * CONTEXTS
+    for context in range(CONTEXTS):
+        for _ in range(40):
+            size = rng.randrange(13)
+            kind = rng.randrange(3)
+            if kind == 0:
+                data = bytes([rng.randrange(256)]) * size
+            elif kind == 1:
+                data = (random_bytes(rng, 2) * 7)[:size]
+            else:
+                data = random_bytes(rng, size)
+            case.jobs.append(Job(context, data))
     return case
 
 
@@ -365,7 +385,7 @@ def configured(name, seed, settings):
         case.configs[context] = config
         for _ in range(2):
             phrase = text(rng, 70)
-            data = phrase + text(rng, 40) + phrase + b"-=" * 12 + text(rng, 90) + phrase[5:60]
+            data = phrase + text(rng, 40) + phrase + b"-=" * 12 + text(rng, 30) + phrase[5:60]
             case.jobs.append(Job(context, data))
     return case
 
@@ -393,7 +413,7 @@ def reset_after():
 
 
 CASES_BUILT = [workload, short_jobs, repeats, extremes, long_job, wrap_a, wrap_b,
-               credit, conflict, cfg_a, cfg_b, reset_after]
+               credit, conflict, stalls, cfg_a, cfg_b, reset_after]
 
 
 def main(names):

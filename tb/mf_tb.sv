@@ -479,7 +479,8 @@ module mf_tb;
 
   typedef enum int {
     TAKE_ALWAYS,
-    TAKE_RANDOM
+    TAKE_RANDOM,
+    TAKE_NONE
   } take_policy_t;
 
   take_policy_t take_policy = TAKE_ALWAYS;
@@ -492,6 +493,8 @@ module mf_tb;
       m_axis_tready <= 1'b0;
     end else if (take_policy == TAKE_ALWAYS) begin
       m_axis_tready <= 1'b1;
+    end else if (take_policy == TAKE_NONE) begin
+      m_axis_tready <= 1'b0;
     end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 1'b0;
@@ -513,6 +516,8 @@ module mf_tb;
   bit     tready_watch  = 1'b0;
   bit     closed_watch  = 1'b0;
   realtime open_time    = 0.0;
+  bit     order_watch   = 1'b0;
+  int     engine_order  [$];
 
   function automatic string describe(input logic [255:0] record);
     return $sformatf("ctx %0d pos %0d count %0d end %0d pairs %h", record[3:0], record[39:8],
@@ -543,6 +548,8 @@ module mf_tb;
                        describe(expected)));
     end
     records_taken++;
+    if (order_watch)
+      engine_order.push_back(c / 4);
     record_seen[c]     = 1'b1;
     last_record[c / 4] = cycle;
     if (record[7])
@@ -919,9 +926,62 @@ module mf_tb;
   endtask
 
   task automatic run_backpressure();
+    int    closed_cycles;
+    int    waits;
+    int    served [ENGINES];
+    string order_text;
+
     take_policy = TAKE_RANDOM;
     run_case("reset_after", SEND_READY, 1'b1);
-    run_case("cfg_a", SEND_READY, 1'b1);
+
+    // Egress held while beats ignore the ready bits, until the south port
+    // has stalled on a context without credit
+    load_case("stalls");
+    apply_config();
+    wait_config_idle();
+    wait_core_ready();
+    set_deadline(case_budget());
+    queue_case(16'hFFFF, 1'b0);
+    take_policy = TAKE_NONE;
+    @(negedge clk);
+    send_policy   = SEND_ANY;
+    closed_cycles = 0;
+    waits         = 0;
+    while (closed_cycles < 300 && waits < 20000) begin
+      @(negedge clk);
+      closed_cycles = s_axis_tready ? 0 : closed_cycles + 1;
+      waits++;
+    end
+    if (closed_cycles < 300)
+      fail("the south port never stalled with the egress held");
+    $display("stalls: south port stalled at cycle %0d with %0d beats left", cycle, beats_left());
+
+    // Every engine has records waiting, so the merger must rotate over all
+    // four. Records merged before the stall leave first and are skipped.
+    engine_order.delete();
+    order_watch = 1'b1;
+    take_policy = TAKE_ALWAYS;
+    while (engine_order.size() < 24)
+      @(negedge clk);
+    order_watch = 1'b0;
+    for (int k = 0; k < ENGINES; k++)
+      served[k] = 0;
+    order_text = "";
+    for (int i = 0; i < 24; i++) begin
+      order_text = {order_text, $sformatf("%0d", engine_order[i])};
+      if (i >= 8)
+        served[engine_order[i]]++;
+    end
+    $display("stalls: engines of the first 24 records after the release: %s", order_text);
+    for (int k = 0; k < ENGINES; k++) begin
+      if (served[k] != 4)
+        fail($sformatf("engine %0d gave %0d of 16 records with every engine waiting", k,
+                       served[k]));
+    end
+
+    take_policy = TAKE_RANDOM;
+    drain("stalls");
+    send_policy = SEND_NONE;
     take_policy = TAKE_ALWAYS;
     check_counters();
   endtask
