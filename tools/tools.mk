@@ -207,6 +207,7 @@ ci-bench:
 # Both levels through detailed routing, then slack, hold and router DRC of
 # the last stage against signoff/pending
 ci-layout:
+	$(MAKE) place-engine
 	$(MAKE) route-engine
 	$(MAKE) views-engine
 	$(MAKE) route-top
