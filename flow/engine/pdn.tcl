@@ -14,13 +14,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, upright M5 straps, and M6 straps that are the block's
 # supply pins, joined from above by the top's M7. M6 is the only level
-# route across the macro rows, so its straps stand twice as far apart as
-# those on M5.
+# route across the macro rows, so its straps stand three times as far apart
+# as those on M5. The M5 pitch of 3.6 um keeps the rail segments short
+# enough for the engine's 1.0% share of the static drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 1.200
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 3.600 -offset 1.200
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.800 -offset 1.400
 
 add_pdn_connect -grid core -layers {M1 M2}
