@@ -187,6 +187,10 @@ $(TOP_BUILD)/route/gds_inputs.sha: $(TOP_BUILD)/route/altmuhl_mf.odb
 # The cells' and the engine's layouts are merged into the routed DEF
 $(TOP_BUILD)/route/altmuhl_mf.gds: $(TOP_BUILD)/route/gds_inputs.sha
 	test -f $(TOP_ENGINE_GDS) || { echo "gds: no engine layout at $(TOP_ENGINE_GDS)"; exit 1; }
+	# An earlier stage that was redone may have cleared the flow's results,
+	# so the merge takes the routed layout from this stage's own copy
+	cp $(TOP_BUILD)/route/altmuhl_mf.def $(TOP_RESULTS)/6_final.def
+	cp $(TOP_BUILD)/route/altmuhl_mf.odb $(TOP_RESULTS)/6_final.odb
 	$(TOP_FLOW) do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
 
