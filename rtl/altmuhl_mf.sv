@@ -48,7 +48,6 @@ module altmuhl_mf (
   // ------------------------------------------------------------------------
 
   logic core_rst_n;
-  logic apb_rst_n;
 
   mf_reset_sync u_core_reset (
     .clk       (clk),
@@ -65,12 +64,23 @@ module altmuhl_mf (
     core_reset <= {8{core_rst_n}};
   end
 
+  logic apb_rst_sync_n;
+
   mf_reset_sync u_apb_reset (
     .clk       (apb_pclk),
     .rst_n_raw (apb_presetn),
     .test_mode (test_mode),
-    .rst_n     (apb_rst_n)
+    .rst_n     (apb_rst_sync_n)
   );
+
+  // The APB units open their clock gates during reset, so their reset comes
+  // from a register, as the core units' does, and not from the
+  // synchronizer's bypass mux
+  logic [2:0] apb_reset;
+
+  always_ff @(posedge apb_pclk) begin
+    apb_reset <= {3{apb_rst_sync_n}};
+  end
 
   // ------------------------------------------------------------------------
   // Engine connections
@@ -153,7 +163,7 @@ module altmuhl_mf (
 
   mf_apb_regs u_apb_regs (
     .clk          (apb_pclk),
-    .rst_n        (apb_rst_n),
+    .rst_n        (apb_reset[0]),
     .test_mode    (test_mode),
     .psel         (apb_psel),
     .penable      (apb_penable),
@@ -178,7 +188,7 @@ module altmuhl_mf (
 
   mf_cfg_cross u_cfg_cross (
     .apb_clk     (apb_pclk),
-    .apb_rst_n   (apb_rst_n),
+    .apb_rst_n   (apb_reset[1]),
     .test_mode   (test_mode),
     .apb_core_up (apb_core_up),
     .cfg_write   (cfg_write),
@@ -195,7 +205,7 @@ module altmuhl_mf (
 
   mf_status_cross u_status_cross (
     .apb_clk         (apb_pclk),
-    .apb_rst_n       (apb_rst_n),
+    .apb_rst_n       (apb_reset[2]),
     .test_mode       (test_mode),
     .apb_core_up     (apb_core_up),
     .apb_stream_open (apb_stream_open),

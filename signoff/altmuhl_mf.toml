@@ -52,6 +52,35 @@ lib  = { slow = "build/mf_engine/views/mf_engine_slow.lib", typical = "build/mf_
 # Scan
 # ==========================================================================
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_en is 0 in functional operation, so no flop takes its scan input; the scan inputs are timed in the shift mode"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axis_tdata[208]", "m_axis_tdata[209]", "m_axis_tdata[210]", "m_axis_tdata[211]",
+  "m_axis_tdata[212]", "m_axis_tdata[213]", "m_axis_tdata[214]", "m_axis_tdata[215]",
+  "m_axis_tdata[216]", "m_axis_tdata[217]", "m_axis_tdata[218]", "m_axis_tdata[219]",
+  "m_axis_tdata[220]", "m_axis_tdata[221]", "m_axis_tdata[222]", "m_axis_tdata[223]",
+  "m_axis_tdata[224]", "m_axis_tdata[225]", "m_axis_tdata[226]", "m_axis_tdata[227]",
+  "m_axis_tdata[228]", "m_axis_tdata[229]", "m_axis_tdata[230]", "m_axis_tdata[231]",
+  "m_axis_tdata[232]", "m_axis_tdata[233]", "m_axis_tdata[234]", "m_axis_tdata[235]",
+  "m_axis_tdata[236]", "m_axis_tdata[237]", "m_axis_tdata[238]", "m_axis_tdata[239]",
+  "m_axis_tdata[240]", "m_axis_tdata[241]", "m_axis_tdata[242]", "m_axis_tdata[243]",
+  "m_axis_tdata[244]", "m_axis_tdata[245]", "m_axis_tdata[246]", "m_axis_tdata[247]",
+  "m_axis_tdata[248]", "m_axis_tdata[249]", "m_axis_tdata[250]", "m_axis_tdata[251]",
+  "m_axis_tdata[252]", "m_axis_tdata[253]", "m_axis_tdata[254]", "m_axis_tdata[255]"
+]
+reason = "the record format leaves bits 255 to 208 reserved at 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "APB protection is ignored, as the register map specifies"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -75,12 +104,6 @@ modes  = ["func"]
 reason = "APB reset pin, asynchronous, into the APB reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "apb_presetn"]
-modes  = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and each pin drives its domain directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cross.request", "u_status_cross.request"]
 reason = "configuration and snapshot requests are levels held until their acknowledge, sampled by two core flops"
@@ -97,5 +120,5 @@ reason = "configuration words stay stable from the rise of a request until its a
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_status_cross.hold_steps", "u_status_cross.hold_cycles", "u_status_cross.snap_busy"]
+from   = ["u_status_cross.hold_steps", "u_status_cross.hold_cycles", "u_status_cross.hold_busy"]
 reason = "snapshot words stay stable from the core's acknowledge, and the APB side copies them only behind its synchronized acknowledge"
