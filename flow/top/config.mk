@@ -47,8 +47,11 @@ export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
 export SCAN_SWAP_TCL       = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export SCAN_STITCH_TCL     = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 
+# Rows stop 6 um above and below each engine, which removes every row from
+# the 11.8 um channel between the engine rows, so that the channel holds
+# wires only and no repair can place logic there
 export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+export MACRO_ROWS_HALO_Y   = 6
 
 # ==========================================================================
 # Placement
