@@ -19,4 +19,7 @@ top-place-1    altmuhl_mf placement    -835     -       +36     -          -    
 engine-route-1 mf_engine  routing      +8.1     0       +6.2    10         0      61,260 core   ``engine-route-1.rst``
 engine-route-1 mf_engine  sign-off     +18.8    0       +8.1    -          -      -             slack and electrical only
 top-route-1    altmuhl_mf routing      -1468    -2.5e6  +12.8   1          0      -             ``top-route-1.rst``
+engine-route-2 mf_engine  routing      +24.3    0       +10.9   -          0      61,298 die    M5 straps at 3.6 um
+so-engine-1    mf_engine  sign-off     +30.2    0       +9.6    -          0      60,219 core   ``so-engine-1.rst``
+top-route-2    altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
