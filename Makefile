@@ -21,6 +21,7 @@ include tools/checks_sim.mk
 # Project checks beside sign-off
 include checks/checks.mk
 include checks/scan.mk
+include checks/flat.mk
 
 # ==========================================================================
 # Sign-off and hand-off

@@ -6,7 +6,7 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
 .PHONY: checks xcheck latency long-job vtmix
-checks: xcheck latency long-job vtmix scan
+checks: xcheck latency long-job vtmix scan flat-timing
 
 # ==========================================================================
 # Simulation checks

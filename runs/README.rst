@@ -22,4 +22,5 @@ top-route-1    altmuhl_mf routing      -1468    -2.5e6  +12.8   1          0    
 engine-route-2 mf_engine  routing      +24.3    0       +10.9   -          0      61,298 die    M5 straps at 3.6 um
 so-engine-1    mf_engine  sign-off     +30.2    0       +9.6    -          0      60,219 core   ``so-engine-1.rst``
 top-route-2    altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
+flat-1         both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
