@@ -201,8 +201,8 @@ ci-model:
 	git diff --exit-code --stat tests/cases
 
 ci-bench:
-	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mf_engine.bench
-	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
+	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mf_engine.bench
+	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
 
 # Both levels through detailed routing, then slack, hold and router DRC of
 # the last stage against signoff/pending
