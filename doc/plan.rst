@@ -424,3 +424,8 @@ throughput on the workload run. Each finding of the design review has a directed
 chain, a four-state run with no unknown control output after reset, flat
 timing across both levels and the targets that the sign-off command does not
 measure are covered by the project's own scripts.
+
+The RTL is frozen at commit ``ff81e45``. The testbench, its coverage (at
+least 90% of lines and branches) and the mutant bars passed at both levels
+on that RTL. A later change to it needs a reason from a report, a review
+finding or a failing test.
