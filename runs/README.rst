@@ -23,4 +23,5 @@ engine-route-2 mf_engine  routing      +24.3    0       +10.9   -          0    
 so-engine-1    mf_engine  sign-off     +30.2    0       +9.6    -          0      60,219 core   ``so-engine-1.rst``
 top-route-2    altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
 flat-1         both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
+so-top-1       altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
