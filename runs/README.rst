@@ -24,4 +24,5 @@ so-engine-1    mf_engine  sign-off     +30.2    0       +9.6    -          0    
 top-route-2    altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
 flat-1         both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
 so-top-1       altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
+so-engine-lvs2 mf_engine  LVS          -        -       -       -          -      -             placement and LVS passed
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================

@@ -37,9 +37,8 @@ from the pins. A rerun of the layout with a 20% slew margin in repair gave
 11 pins over (456 ps worst), so the margin is not the fix. The buffers must
 be placed at the pins, which is the next change to the top's flow. The
 wells miss lies in the band of ``u_engine3`` in the merged GDS. The
-engine's own LVS passed the wells item in run so-engine-1, before the M5
-grid change, and has not run on the engine placed after that change, so the
-cause may be row segments in the band left without taps. It is not yet
-diagnosed. The IR figure of the top includes each engine's power from the
+engine's own placement and LVS checks passed on the same engine GDS in a
+separate run (so-engine-lvs2, ``--only placement,lvs``), so the merge of
+the mirrored copy is the suspect. It is not yet diagnosed. The IR figure of the top includes each engine's power from the
 engine's own sign-off run, which the command takes by default for a
 hardened block (design review S3).
