@@ -57,8 +57,8 @@ R10  moderate  A zero run with rep0 = 1: the repeat test     A repeat test conti
                stopped at 16 bytes and the tree returned the the limit, and its steps count.
                same offset without the repeat flag.
 R11  moderate  Registered engine ports behind a late engine  Engine insertion budget of 300 ps, the top's     Flat timing across both levels at both corners, hold buffer
-               tree needed 4 to 7 hold buffers on each of    tree reaches each engine early by the view       count at the top. Not yet run.
-               about 2,260 engine inputs.                    latency, 5 ps of hold margin in the engine.
+               tree needed 4 to 7 hold buffers on each of    tree reaches each engine early by the view       count at the top. Run flat-1: every boundary path of all
+               about 2,260 engine inputs.                    latency, 5 ps of hold margin in the engine.      four copies met.
 R12  moderate  Each window returned two whole words, so 8    History banks return only their aligned part of  Cells per unit at 8, 16 and 32 bytes from trial synthesis
                bytes saved about 5% of the cells, not 40%.   the window.                                      (``runs/``).
 ==== ========= ============================================= ================================================ ========================================
@@ -81,7 +81,7 @@ S2   serious   Four beats of credit: a source that saw the   ``s_axis_ctx_ready`
                bit high may send five more beats, six with   credit, which covers 5 beats after the last      TREADY never falls).
                the register's lag, and TREADY falls.         observation plus the register.
 S3   moderate  The top's IR run had no power for the         Each engine counts with its own sign-off run's   Static IR drop of the top (sign-off ``ir`` at
-               engines, so 2.0% could pass on the top's own  power (SRAMs and logic), which is the sign-off   ``altmuhl_mf``). Not yet run.
+               engines, so 2.0% could pass on the top's own  power (SRAMs and logic), which is the sign-off   ``altmuhl_mf``). Run so-top-1: 0.77% on VDD.
                cells while the real grid missed 3%.          command's default for a hardened block.
 S4   moderate  A job for a disabled context: holding its     Such a job is read and discarded, its credit     bench ``disabled_and_cfg``.
                beats stalls the stream, dropping them loses  returned, and one job-end record is sent. The
