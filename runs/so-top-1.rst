@@ -28,8 +28,15 @@ mutants      2 of 2 items passed
 gatesim      22 of 22 items passed
 equiv, rtl   passed
 ir           passed: 0.77% on VDD and 0.70% on VSS against 2.0%
+drc          3 of 3 items passed
 lvs          failed: 6,036 n-wells inside ``u_engine3`` reach no tap
+levels       failed: no whole run of the engine has judged its current GDS
 ============ ============================================================
+
+The run took 56 minutes, 41 of them in DRC, and ended in SIGNOFF FAIL with
+26 checks passed. Its main figures were setup +34.8 ps and hold +12.0 ps
+over every mode and corner, 30,102 synthesized cells and a core of
+324,750 um2. They are recorded in ``runs/signoff.csv``.
 
 The slew misses sit on nets from the west-edge APB and scan pins. Their
 input buffers were placed beside their loads in the spine, about 300 um
