@@ -25,4 +25,5 @@ top-route-2    altmuhl_mf routing      +28.5    0       +10.2   -          0    
 flat-1         both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
 so-top-1       altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
 so-engine-lvs2 mf_engine  LVS          -        -       -       -          -      -             placement and LVS passed
+so-engine-ir2  mf_engine  power, IR    -        -       -       -          -      -             IR 0.72% VDD, 0.75% VSS
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================

@@ -41,3 +41,10 @@ no LVS deck, and DRC ran on 132 of the die's 660 windows. The command notes
 53,330 DRC markers in 11 rules that stock blocks break too, which it does
 not judge. The SRAMs have only a typical view, so every path through them,
 their power and the static drop are estimates.
+
+After the M5 straps were set 3.6 um apart, a run of the power and IR checks
+alone (so-engine-ir2) passed: 0.72% on VDD and 0.75% on VSS against 1.0%.
+A run of the placement and LVS checks alone (so-engine-lvs2) passed as
+well. A whole run on that layout, which would also write the engine's row
+of ``runs/signoff.csv``, was started and stopped to keep memory for the
+top's whole run.
