@@ -52,18 +52,27 @@ engine-force:
 # Floorplan
 # --------------------------------------------------------------------------
 
+# The generator also holds the top's floorplan, so the stage follows the
+# engine's generated plan rather than the generator's source: a change to
+# the top's plan then leaves the engine's layout as it is.
+ENGINE_PLAN := $(ENGINE_BUILD)/plan
+ENGINE_PLAN_FILES := floorplan.mk mf_engine_floorplan.json mf_engine_floorplan.tcl mf_engine_regions.tcl
+
 ENGINE_FLOORPLAN_INPUTS := $(ENGINE_SYNTH_NETLIST) $(ENGINE_SDC) \
-	$(ROOT)/flow/floorplan.py $(ENGINE_DIR)/config.mk \
+	$(addprefix $(ENGINE_PLAN)/,$(ENGINE_PLAN_FILES)) $(ENGINE_DIR)/config.mk \
 	$(ENGINE_DIR)/floorplan_hook.tcl $(ENGINE_DIR)/tapcell.tcl $(ENGINE_DIR)/pdn.tcl \
 	$(ROOT)/flow/common/scan_swap.tcl
 
 $(ENGINE_BUILD)/floorplan/inputs.sha: $(ENGINE_SYNTH_NETLIST) engine-force
+	@mkdir -p $(ENGINE_PLAN)
+	$(PYTHON) $(ROOT)/flow/floorplan.py engine --netlist $(ENGINE_SYNTH_NETLIST) \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) --out $(ENGINE_PLAN) > $(ENGINE_PLAN)/floorplan.txt \
+	  || { cat $(ENGINE_PLAN)/floorplan.txt; exit 1; }
 	$(call engine_stamp,$@,$(ENGINE_FLOORPLAN_INPUTS))
 
 $(ENGINE_BUILD)/floorplan/mf_engine.odb: $(ENGINE_BUILD)/floorplan/inputs.sha
-	$(PYTHON) $(ROOT)/flow/floorplan.py engine --netlist $(ENGINE_SYNTH_NETLIST) \
-	  $(addprefix --lef ,$(ENGINE_LEFS)) --out $(ENGINE_BUILD)/floorplan \
-	  | tee $(ENGINE_BUILD)/floorplan/floorplan.txt
+	cp $(addprefix $(ENGINE_PLAN)/,$(ENGINE_PLAN_FILES) floorplan.txt) $(ENGINE_BUILD)/floorplan/
+	cat $(ENGINE_BUILD)/floorplan/floorplan.txt
 	rm -rf $(ENGINE_ORFS)
 	mkdir -p $(ENGINE_RESULTS)
 	cp $(ENGINE_SYNTH_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
