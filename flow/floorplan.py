@@ -391,11 +391,16 @@ def engine_regions_tcl(plan):
 # Top: altmuhl_mf
 # --------------------------------------------------------------------------
 
-# Engines stand on multiples of 0.192 um in y, so that their M4 and M6
-# pins meet the top's tracks, and of 1.728 um in x (sites, M5 and M7)
+# Engines stand on multiples of 1.728 um in x (sites, M5 and M7) and of
+# 8.64 um in y: 0.192 um so that their M4 and M6 pins meet the top's
+# tracks, and two rows (0.54 um) so that the engine's rows, which start
+# with an FS row on an odd row of its own, lie on the top's rows with the
+# same orientation. On 0.192 um alone the copies sat 0.156 and 0.492 um
+# off the top's row pairs, and the wells of u_engine3 failed in the merged
+# layout (run so-top-1). The channel between the engine rows is then 5.67 um.
 TOP = {
     "engine": "mf_engine",
-    "grid": (1.728, 0.192),
+    "grid": (1.728, 8.64),
     "side_strip": 10.0,         # west and east strips, wires only
     "spine": 100.0,
     "south_band": 28.0,         # streams from the south pins to the spine foot
@@ -507,13 +512,16 @@ def top(args):
         pins.append((bit, layer, length / 2, snap_up(low + index * pitch, track[1], track[0]), length, width))
     if low < 0:
         sys.exit("floorplan.py: the test pins do not fit the south band")
+    # The APB group is centred on the channel's mouth. It is longer than
+    # the channel is high, so its ends stand beside the engines, where the
+    # west strip carries their wires to the channel.
     layer, track, pitch = TOP_PINS["apb"]
     apb = top_bits(TOP_WEST_APB, ports)
     low = south_y + engine_h + (channel - len(apb) * pitch) / 2
     for index, bit in enumerate(apb):
         pins.append((bit, layer, length / 2, snap_up(low + index * pitch, track[1], track[0]), length, width))
-    if low < south_y + engine_h:
-        sys.exit("floorplan.py: the APB pins do not fit the channel")
+    if low - pitch < south_y or low + len(apb) * pitch > north_y + engine_h:
+        sys.exit("floorplan.py: the APB pins do not fit beside the channel")
     named = {bit for bit, *_ in pins}
     unplaced = [p[0] if p[2] is None else f"{p[0]}[{p[2]}]" for p in ports]
     unplaced = [name for name in unplaced if name not in named]

@@ -47,11 +47,14 @@ export PDN_TCL             = $(TOP_HOOKS)/pdn.tcl
 export SCAN_SWAP_TCL       = $(TOP_ROOT)/flow/common/scan_swap.tcl
 export SCAN_STITCH_TCL     = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 
-# Rows stop 6 um above and below each engine, which removes every row from
-# the 11.8 um channel between the engine rows, so that the channel holds
-# wires only and no repair can place logic there
+# Rows stop 1.08 um (four rows) above and below each engine, so that the
+# channel between the engine rows keeps rows for repeaters. Without them
+# (a halo of 6 um) the nets from the west-edge APB and scan pins crossed
+# about 300 um to the spine with no buffer and broke the slew limit (run
+# so-top-1). The channel and the side strips are soft keep-outs, so that
+# placement puts no logic there and only repair and legalization use them.
 export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 6
+export MACRO_ROWS_HALO_Y   = 1.08
 
 # ==========================================================================
 # Placement
@@ -59,6 +62,15 @@ export MACRO_ROWS_HALO_Y   = 6
 
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOOKS)/scan.tcl
+export PRE_RESIZE_TCL        = $(TOP_HOOKS)/ports.tcl
+export POST_RESIZE_TCL       = $(TOP_HOOKS)/resize_post.tcl
+
+# Timing repair rebuilds no logic and copies no gates at the top (tree and
+# routing stages; resize_post.tcl for placement). Rebuilt cones of the APB
+# inputs were pulled into the channel beside the port buffers, where only
+# repeaters may stand.
+export SKIP_PIN_SWAP         = 1
+export SKIP_GATE_CLONING     = 1
 
 # The stitch runs before the ports get their buffers, so it is given the
 # platform's port buffer for the scan outputs

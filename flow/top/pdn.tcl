@@ -41,7 +41,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Engine grid
 # ==========================================================================
 
-# The engines' supply pins are their M6 straps, joined by the M7 straps above
+# The engines' supply pins are their M6 straps, joined by the M7 straps above.
+# The halo (left, bottom, right, top) is that of the rows, MACRO_ROWS_HALO_X
+# and MACRO_ROWS_HALO_Y, so that every row keeps its rails.
 define_pdn_grid -name engines -macro -cells {mf_engine} -voltage_domains CORE \
-  -halo {2 2 2 2}
+  -halo {2 1.08 2 1.08}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078

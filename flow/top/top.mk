@@ -88,21 +88,17 @@ floorplan-top: $(TOP_BUILD)/floorplan/altmuhl_mf.odb
 # ==========================================================================
 
 TOP_PLACE_INPUTS := $(TOP_BUILD)/floorplan/altmuhl_mf.odb $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk \
-	$(TOP_DIR)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl \
+	$(TOP_DIR)/scan.tcl $(ROOT)/flow/common/scan_stitch.tcl $(TOP_DIR)/ports.tcl $(TOP_DIR)/resize_post.tcl \
 	$(TOP_DIR)/report.tcl $(TOP_DIR)/picture.tcl $(ROOT)/scripts/check_floorplan.py
 
 $(eval $(call content_stamp,$(TOP_BUILD)/place/inputs.sha,$(TOP_PLACE_INPUTS),$(TOP_VIEWS)))
 $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/floorplan/altmuhl_mf.odb
 
-# The stock flow repairs setup only after the clock tree. The top repairs
-# after placement as well, because the spine and band wires otherwise leave
-# the merger's register paths about 100 ps short at this stage.
 $(TOP_BUILD)/place/altmuhl_mf.odb: $(TOP_BUILD)/place/inputs.sha
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/floorplan/altmuhl_mf.odb $(TOP_RESULTS)/2_floorplan.odb
 	cp $(TOP_BUILD)/floorplan/altmuhl_mf.sdc $(TOP_RESULTS)/2_floorplan.sdc
-	$(TOP_FLOW) do-place do-3_6_place_repair_timing
-	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_FLOW) do-place
 	cp $(TOP_RESULTS)/3_place.odb $@
 	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BUILD)/place/altmuhl_mf.sdc
 	$(call top_report,place,slow)
