@@ -38,6 +38,7 @@ signoff:
 	  $(SIGNOFF) run signoff/mf_engine.toml --out $(BUILD)/signoff/mf_engine.full || status=1; \
 	  $(SIGNOFF) run signoff/altmuhl_mf.toml --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
 	  $(MAKE) checks || status=1; \
+	  $(MAKE) ir-split || status=1; \
 	  exit $$status
 
 # Views for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC of

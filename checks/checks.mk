@@ -5,8 +5,8 @@
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks xcheck latency long-job vtmix
-checks: xcheck latency long-job vtmix scan flat-timing
+.PHONY: checks xcheck latency long-job vtmix selftests ir-split
+checks: selftests xcheck latency long-job vtmix scan flat-timing
 
 # ==========================================================================
 # Simulation checks
@@ -39,3 +39,25 @@ VT_INPUTS ?= $(call checks_layout,mf_engine) $(call checks_layout,altmuhl_mf)
 
 vtmix:
 	$(PYTHON) scripts/vt_mix.py --limit $(VT_LIMIT) $(VT_INPUTS)
+
+# ==========================================================================
+# Script self-tests
+# ==========================================================================
+
+# Each project script is run once on built-in bad inputs, which it must fail
+selftests:
+	$(PYTHON) scripts/check_floorplan.py --selftest
+	$(PYTHON) scripts/check_flow.py --selftest
+	$(PYTHON) scripts/vt_mix.py --selftest
+	$(PYTHON) scripts/ir_split.py --selftest
+
+# ==========================================================================
+# IR split
+# ==========================================================================
+
+# Reads the drop reports of both levels' whole sign-off runs
+IR_ENGINE ?= $(BUILD)/signoff/mf_engine.full
+IR_TOP    ?= $(BUILD)/signoff/altmuhl_mf.full
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --engine $(IR_ENGINE) --top $(IR_TOP)
