@@ -5,8 +5,8 @@
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks xcheck latency long-job vtmix selftests ir-split
-checks: selftests xcheck latency long-job vtmix scan flat-timing
+.PHONY: checks xcheck latency long-job vtmix selftests ir-split well-taps
+checks: selftests xcheck latency long-job vtmix scan flat-timing well-taps
 
 # ==========================================================================
 # Simulation checks
@@ -50,6 +50,7 @@ selftests:
 	$(PYTHON) scripts/check_flow.py --selftest
 	$(PYTHON) scripts/vt_mix.py --selftest
 	$(PYTHON) scripts/ir_split.py --selftest
+	$(PYTHON) scripts/well_taps.py --selftest
 
 # ==========================================================================
 # IR split
@@ -61,3 +62,13 @@ IR_TOP    ?= $(BUILD)/signoff/altmuhl_mf.full
 
 ir-split:
 	$(PYTHON) scripts/ir_split.py --engine $(IR_ENGINE) --top $(IR_TOP)
+
+# ==========================================================================
+# Well taps
+# ==========================================================================
+
+# Stands in for the sign-off wells item at the top (signoff/pending)
+WELL_GDS ?= $(BUILD)/altmuhl_mf/route/altmuhl_mf.gds
+
+well-taps: gds-top
+	$(PYTHON) scripts/well_taps.py $(WELL_GDS)
