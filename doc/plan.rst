@@ -398,6 +398,17 @@ south-west, ``u_engine1`` south-east, ``u_engine2`` north-west and
 ``u_engine3`` north-east. The channel between the rows is 12 um at most. The
 south band carries the streams from their pins to the foot of the spine.
 
+Each engine stands on a grid of 1.728 um in x (sites and the M5 and M7
+tracks) and 8.64 um in y. In y the grid is a multiple of the M4 and M6 track
+pitch (0.192 um), so that the engine's pins meet the top's tracks, and of two
+rows (0.54 um), so that the engine's rows lie on the top's rows with the same
+orientation. The engine rows are then 5.67 um apart, and the die is
+705.0 x 460.9 um. Rows stop 1.08 um from each engine, so the channel holds 13
+rows. The channel and the side strips are kept free of logic and hold only
+repeaters and port buffers, which stand at their pins. The APB and scan nets
+cross about 300 um from the west edge to the spine, and their repeaters
+stand in the channel.
+
 9. Power
 ========
 

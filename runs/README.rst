@@ -26,4 +26,9 @@ flat-1         both       flat timing  +26.5    0       +9.2    -          -    
 so-top-1       altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
 so-engine-lvs2 mf_engine  LVS          -        -       -       -          -      -             placement and LVS passed
 so-engine-ir2  mf_engine  power, IR    -        -       -       -          -      -             IR 0.72% VDD, 0.75% VSS
+so-engine-2    mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   ``so-engine-2.rst``, PASS
+top-route-3    altmuhl_mf routing      +68.5    0       +13.4   2          0      -             ``top-route-3.rst``
+so-top-es6     altmuhl_mf electrical   +77.2    0       +12.5   -          -      -             no slew miss (12 before)
+flat-2         both       flat timing  +32.0    0       +9.0    -          -      -             ``flat-2.rst``
+so-top-2       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================

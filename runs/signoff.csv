@@ -2,16 +2,31 @@ name,figure,value
 altmuhl_mf,bench_cycles_per_step,5.28
 altmuhl_mf,bench_short_job_latency,18
 altmuhl_mf,bench_steps_per_kcycle,652
-altmuhl_mf,cell_area_um2,6279.71
-altmuhl_mf,core_area_um2,324748
-altmuhl_mf,die_area_um2,324748
+altmuhl_mf,cell_area_um2,6132.79
+altmuhl_mf,core_area_um2,324939
+altmuhl_mf,die_area_um2,324939
 altmuhl_mf,excepted_endpoints,2380
 altmuhl_mf,exceptions,14
-altmuhl_mf,hold_slack_ns,0.011965
+altmuhl_mf,hold_slack_ns,0.012511
 altmuhl_mf,max_delays_ns,15.8333
 altmuhl_mf,period_ns,0.8333
-altmuhl_mf,power_mw,14.0475
-altmuhl_mf,setup_slack_ns,0.034772
+altmuhl_mf,power_mw,621.834
+altmuhl_mf,setup_slack_ns,0.077241
 altmuhl_mf,synth_cells,30102
 altmuhl_mf,timed_endpoints,40844
-altmuhl_mf,wire_length_um,623843
+altmuhl_mf,wire_length_um,622901
+mf_engine,bench_cycles_per_step,5.28
+mf_engine,bench_short_job_latency,18
+mf_engine,bench_steps_per_kcycle,652
+mf_engine,cell_area_um2,13263
+mf_engine,core_area_um2,60219
+mf_engine,die_area_um2,61298.2
+mf_engine,excepted_endpoints,8
+mf_engine,exceptions,5
+mf_engine,hold_slack_ns,0.006252
+mf_engine,period_ns,0.8333
+mf_engine,power_mw,151.951
+mf_engine,setup_slack_ns,0.028891
+mf_engine,synth_cells,67634
+mf_engine,timed_endpoints,80674
+mf_engine,wire_length_um,895069
