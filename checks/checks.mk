@@ -5,7 +5,7 @@
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: checks xcheck latency long-job vtmix selftests ir-split well-taps
+.PHONY: checks xcheck latency long-job vtmix selftests ir-split well-taps ir-spread
 checks: selftests xcheck latency long-job vtmix scan flat-timing well-taps
 
 # ==========================================================================
@@ -51,6 +51,7 @@ selftests:
 	$(PYTHON) scripts/vt_mix.py --selftest
 	$(PYTHON) scripts/ir_split.py --selftest
 	$(PYTHON) scripts/well_taps.py --selftest
+	$(PYTHON) scripts/ir_spread.py --selftest
 
 # ==========================================================================
 # IR split
@@ -62,6 +63,19 @@ IR_TOP    ?= $(BUILD)/signoff/altmuhl_mf.full
 
 ir-split:
 	$(PYTHON) scripts/ir_split.py --engine $(IR_ENGINE) --top $(IR_TOP)
+
+# ==========================================================================
+# IR drop with the engine current along its pins
+# ==========================================================================
+
+# The top's grid on its routed DEF, with the instance powers of the top's
+# sign-off run and the engine's pin straps cut into pieces
+IR_SPREAD_BUILD ?= $(CHECKS_BUILD)/ir_spread
+
+ir-spread:
+	$(PYTHON) scripts/ir_spread.py --top $(IR_TOP) --def $(BUILD)/altmuhl_mf/route/altmuhl_mf.def \
+	  --engine-lef $(BUILD)/mf_engine/views/mf_engine.lef --runs runs/signoff.csv \
+	  --platform $(PLATFORM_DIR) --out $(IR_SPREAD_BUILD)
 
 # ==========================================================================
 # Well taps
