@@ -31,4 +31,5 @@ top-route-3    altmuhl_mf routing      +68.5    0       +13.4   2          0    
 so-top-es6     altmuhl_mf electrical   +77.2    0       +12.5   -          -      -             no slew miss (12 before)
 flat-2         both       flat timing  +32.0    0       +9.0    -          -      -             ``flat-2.rst``
 so-top-2       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
+ir-spread-1    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-1.rst``
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================

@@ -48,7 +48,11 @@ M6 strap to the nearest M7 strap at x = 153.900 um, about 28 mV of the
 47.5 mV by the layer's 0.38 ohm a square, and the rest lies in the via and
 in the M7 and M8 straps next to that point. In the layout, the engine's
 cells draw that current along the whole 289 um strap, which the top's M7
-straps cross every 10.8 um. The miss is open in ``signoff/pending``.
+straps cross every 10.8 um. The project's own check (run ir-spread-1)
+reproduces the command's figures with whole pins and reads 0.911% on VDD
+and 0.801% on VSS with the current drawn along the pins. The item stands in
+``signoff/pending`` as a row of the command's, with that check in its
+place.
 
 2. Wells
 ========
