@@ -8,7 +8,7 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-from mfmodel import Config, encode_record, run_job
+from mfmodel import HASH_MULTIPLIER, Config, encode_record, run_job
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -36,6 +36,8 @@ class Job:
     data: bytes
     junk: bytes = b""
     empty_last_beat: bool = False
+    # configuration that the bench writes for this job alone
+    config: Config = None
 
 
 @dataclass
@@ -126,7 +128,7 @@ def write_case(case):
     records = [[] for _ in range(CONTEXTS)]
     steps = [0] * (CONTEXTS // 4)
     for job in case.jobs:
-        result = run_job(job.data, case.configs[job.context])
+        result = run_job(job.data, job.config or case.configs[job.context])
         records[job.context].extend(encode_record(job.context, r) for r in result.records)
         steps[job.context >> 2] += result.steps
     lines = ["%064x\n" % value for context_records in records for value in context_records]
@@ -201,6 +203,25 @@ def chain(rng, mismatch):
             return data
 
 
+def carry_job(rng):
+    # Keys whose products hold bits 21:6 all ones or all zeros, so that the
+    # hash depends on a carry or borrow from bit 6. Each key x appears twice
+    # with a key of the same hash between, which at depth 1 hides the second
+    # x from the first, unless x lands in another bucket. The distance grows
+    # by one each time, so no repeat offset reaches the second x.
+    inverse = pow(HASH_MULTIPLIER, -1, 1 << 32)
+    data = b""
+    for index, low in enumerate((0x3FFFC0, 0x3FFFD5, 0x3FFFEA, 0x3FFFFF, 0x00, 0x15, 0x2A, 0x3F)):
+        top = (0x2A5 + 97 * index) & 0x3FF
+        key = ((top << 22 | low) * inverse) & 0xFFFFFFFF
+        other = ((top << 22 | 0x155555) * inverse) & 0xFFFFFFFF
+        tail = random_bytes(rng, 12)
+        data += key.to_bytes(4, "little") + tail + random_bytes(rng, 8)
+        data += other.to_bytes(4, "little") + random_bytes(rng, 20 + index)
+        data += key.to_bytes(4, "little") + tail + random_bytes(rng, 8)
+    return data
+
+
 def repeats():
     case = Case("repeats", seed=3)
     rng = random.Random(case.seed)
@@ -244,6 +265,18 @@ def repeats():
     # repeat offset equal to the distance from the job start
     configs[8] = Config(rep0=5, rep1=6, rep2=7)
     case.jobs.append(Job(8, random_bytes(rng, 5) * 12))
+
+    # hash carries on both head banks, one step deep
+    data = carry_job(rng)
+    for context in (9, 10):
+        configs[context] = Config(depth=1, rep0=8191, rep1=8191, rep2=8191)
+        case.jobs.append(Job(context, data))
+
+    # periods just inside and just outside a window, one window per walker
+    for context, window in zip(range(12, 16), (6, 11, 22, 45)):
+        configs[context] = Config(window=window)
+        data = b"".join(random_bytes(rng, period) * 3 for period in (window - 1, window, window + 1))
+        case.jobs.append(Job(context, data))
 
     case.configs = configs
     return case
@@ -328,9 +361,9 @@ def wrap_a():
 
 
 def wrap_b():
-    # same bytes as wrap_a, other null lanes
+    # other text than wrap_a on the same 16-bit positions
     case = Case("wrap_b", seed=7)
-    case.jobs.append(Job(9, text(random.Random(6), 512)))
+    case.jobs.append(Job(9, text(random.Random(7), 512)))
     return case
 
 
@@ -354,6 +387,21 @@ def conflict():
     case.jobs.append(Job(0, shared))
     case.jobs.append(Job(1, bytes(changed)))
     case.jobs.append(Job(4, text(rng, 1024)))
+
+    # The same job for walker 3 of engine 2 and walker 0 of engine 3, each
+    # alone in its engine. A period of 24 whose pattern changes one byte in
+    # every 16 makes rep0 = 24 match 8 to 15 bytes at half the positions, so
+    # that it continues, while rep1 and rep2 fail at once.
+    case.configs = list(case.configs)
+    pattern = bytearray(random_bytes(rng, 24))
+    data = bytearray()
+    for index in range(768):
+        if index % 16 == 15:
+            pattern[index % 24] = rng.randrange(256)
+        data.append(pattern[index % 24])
+    for context in (11, 12):
+        case.configs[context] = Config(depth=1, target=16, rep0=24, rep1=7, rep2=13)
+        case.jobs.append(Job(context, bytes(data)))
     return case
 
 
@@ -374,6 +422,21 @@ def stalls():
             else:
                 data = random_bytes(rng, size)
             case.jobs.append(Job(context, data))
+    return case
+
+
+def enable_switch():
+    # The bench clears the enable of context 4 while the first job runs and
+    # sets it again before the third, so the second job is discarded.
+    case = Case("enable_switch", seed=14)
+    rng = random.Random(case.seed)
+    for index in range(3):
+        if index == 1:
+            case.jobs.append(Job(4, random_bytes(rng, 90), config=Config(enable=0)))
+        else:
+            phrase = text(rng, 60)
+            data = phrase + text(rng, 80) + phrase + text(rng, 60) + phrase[10:50]
+            case.jobs.append(Job(4, data))
     return case
 
 
@@ -413,7 +476,7 @@ def reset_after():
 
 
 CASES_BUILT = [workload, short_jobs, repeats, extremes, long_job, wrap_a, wrap_b,
-               credit, conflict, stalls, cfg_a, cfg_b, reset_after]
+               credit, conflict, stalls, enable_switch, cfg_a, cfg_b, reset_after]
 
 
 def main(names):

@@ -325,6 +325,31 @@ module mf_tb;
     end
   endtask
 
+  // Queues jobs first to first + count - 1 of one context of the loaded
+  // case. The caller adds the case's steps once all its jobs are queued.
+  task automatic queue_jobs(input int ctx, input int first, input int count);
+    int job;
+    job = 0;
+    for (int i = 0; i < beat_total; i++) begin
+      if (beat_file[i][267:264] == 4'(ctx)) begin
+        if (job >= first && job < first + count)
+          beat_queue[ctx].push_back(beat_file[i]);
+        if (beat_file[i][263])
+          job++;
+      end
+    end
+    job = 0;
+    for (int i = 0; i < record_total; i++) begin
+      if (record_file[i][3:0] == 4'(ctx)) begin
+        if (job >= first && job < first + count)
+          expect_queue[ctx].push_back(record_file[i]);
+        if (record_file[i][7])
+          job++;
+      end
+    end
+    engine_used[ctx / 4] = 1'b1;
+  endtask
+
   // One job of the bench's own: random bytes, then its job-end record
   task automatic queue_job(input int ctx, input int beats, input int last_bytes);
     logic [267:0] beat;
@@ -1045,15 +1070,16 @@ module mf_tb;
     check_counters();
   endtask
 
-  // A 64 KB disabled job between two cases moves context 9 across the
-  // wrap of its 16-bit positions.
+  // A disabled job of 65,024 bytes after the 512 of wrap_a puts wrap_b on
+  // the same 16-bit positions. Every head that wrap_a left would then be a
+  // valid candidate of wrap_b, unless the sweep has replaced it.
   task automatic run_wrap();
     run_case("wrap_a", SEND_READY, 1'b1);
 
     write_field(9, 0, 32'h0);
     wait_config_idle();
-    set_deadline(64 * 2048 + 40000);
-    queue_job(9, 2048, 32);
+    set_deadline(64 * 2032 + 40000);
+    queue_job(9, 2032, 32);
     @(negedge clk);
     tready_watch = 1'b1;
     send_policy  = SEND_READY;
@@ -1079,14 +1105,19 @@ module mf_tb;
   endtask
 
   // Contexts 0 and 1 share banks in engine 0 while context 4 runs alone in
-  // engine 1, where its cycles per step are measured.
+  // engine 1, where its cycles per step are measured. Contexts 11 and 12
+  // run one job alone in engines 2 and 3, in walkers 3 and 0, which must
+  // take the same time and stay within the same bound.
   task automatic run_conflict();
-    real cycles_per_step;
+    real    cycles_per_step;
+    longint walker_cycles [2];
 
     load_case("conflict");
     for (int i = 0; i < beat_total; i++) begin
       if (beat_file[i][267:264] inside {4'd5, 4'd6, 4'd7})
         fail("conflict case: context 4 must be alone in engine 1");
+      if (beat_file[i][267:264] inside {4'd8, 4'd9, 4'd10, 4'd13, 4'd14, 4'd15})
+        fail("conflict case: contexts 11 and 12 must be alone in engines 2 and 3");
     end
     apply_config();
     wait_config_idle();
@@ -1105,6 +1136,22 @@ module mf_tb;
     $display("FIGURE cycles_per_step %0.2f", cycles_per_step);
     if (cycles_per_step > 8.0)
       fail($sformatf("%0.2f cycles per step alone, above 8", cycles_per_step));
+
+    walker_cycles[0] = last_end[11] - first_beat[11];
+    walker_cycles[1] = last_end[12] - first_beat[12];
+    $display("contexts 11 and 12: %0d steps each in %0d and %0d cycles", step_file[2],
+             walker_cycles[0], walker_cycles[1]);
+    if (step_file[2] != step_file[3])
+      fail("conflict case: contexts 11 and 12 must run the same job");
+    for (int i = 0; i < 2; i++) begin
+      if (walker_cycles[i] > 8 * longint'(step_file[2]))
+        fail($sformatf("context %0d: %0d cycles for %0d steps alone, above 8 per step",
+                       11 + i, walker_cycles[i], step_file[2]));
+    end
+    if (100 * (walker_cycles[0] - walker_cycles[1]) > walker_cycles[1] ||
+        100 * (walker_cycles[1] - walker_cycles[0]) > walker_cycles[0])
+      fail($sformatf("one job alone took %0d cycles in context 11 and %0d in context 12",
+                     walker_cycles[0], walker_cycles[1]));
     check_counters();
   endtask
 
@@ -1303,8 +1350,33 @@ module mf_tb;
     send_policy = SEND_NONE;
     $display("FIGURE short_job_latency %0d", last_end[5] - first_beat[5]);
 
-    // Configuration written while idle applies to the next job
-    run_case("cfg_a", SEND_READY, 1'b1);
+    // Configuration written while idle applies to the next job. Meanwhile
+    // the enable of context 4 is cleared while its first job runs, so the
+    // second job, whose first bytes the walker has already fetched, is
+    // discarded. The third job runs enabled again, beside cfg_b.
+    load_case("enable_switch");
+    apply_config();
+    wait_config_idle();
+    queue_jobs(4, 0, 2);
+    model_steps[1] += step_file[1];
+    record_seen[4] = 1'b0;
+    fork
+      run_case("cfg_a", SEND_READY, 1'b1);
+      begin
+        wait (record_seen[4]);
+        write_field(4, 0, 32'h0);
+        wait_config_idle();
+        $display("enable of context 4 cleared at cycle %0d with %0d records left", cycle,
+                 expect_queue[4].size());
+        if (expect_queue[4].size() < 10)
+          fail($sformatf("only %0d records of context 4 left when its enable was cleared",
+                         expect_queue[4].size()));
+      end
+    join
+    write_field(4, 0, 32'h1);
+    wait_config_idle();
+    load_case("enable_switch");
+    queue_jobs(4, 2, 1);
     run_case("cfg_b", SEND_READY, 1'b1);
     check_counters();
   endtask
