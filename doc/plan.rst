@@ -421,8 +421,13 @@ add. Each macro is taken at 4 mW, so an engine's SRAMs draw 72 mW. In the
 top's run each engine is a macro whose power is the engine's own figure from
 its sign-off run (SRAMs and logic), which the sign-off command takes by
 default for a hardened block, so the top's grid carries the current of all
-four engines and not only that of its own cells. SLVT cells stay under 35% of
-cells at each level.
+four engines and not only that of its own cells. The command draws that
+power at the centre of each of an engine's 20 M6 supply pins per net, where
+the cells draw it along the 289 um straps, which the top's M7 straps cross
+every 10.8 um. The project's own check (``make ir-spread``) therefore cuts
+the pins into 3.6 um pieces, one for each of the engine's M5 crossings, and
+solves the top's grid again. SLVT cells stay under 35% of cells at each
+level.
 
 10. Verification
 ================
