@@ -84,7 +84,10 @@ S3   moderate  The top's IR run had no power for the         Each engine counts 
                engines, so 2.0% could pass on the top's own  power (SRAMs and logic), which is the sign-off   ``altmuhl_mf``). Run so-top-1 read 0.77% on 14 mW,
                cells while the real grid missed 3%.          command's default for a hardened block. It       without the engines, before the engine's
                                                              takes that power from a whole engine run on      passing run so-engine-2. Run so-top-2 counts
-                                                             the same GDS.                                    622 mW and misses (open in ``signoff/pending``).
+                                                             the same GDS.                                    622 mW and reads 6.79% with each engine's
+                                                                                                              current at its pins' centres (a tool row in
+                                                                                                              ``signoff/pending``). Run ir-spread-1 reads
+                                                                                                              0.91% with it along the pins.
 S4   moderate  A job for a disabled context: holding its     Such a job is read and discarded, its credit     bench ``disabled_and_cfg``.
                beats stalls the stream, dropping them loses  returned, and one job-end record is sent. The
                the parser's job end.                         enable bit resets to 1.
