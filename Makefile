@@ -39,6 +39,7 @@ signoff:
 	  $(SIGNOFF) run signoff/altmuhl_mf.toml --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) ir-split || status=1; \
+	  $(MAKE) ir-spread || status=1; \
 	  exit $$status
 
 # Views for chip integration: GDS, LEF, Liberty, netlists, SPEF and SDC of
