@@ -32,4 +32,13 @@ so-top-es6     altmuhl_mf electrical   +77.2    0       +12.5   -          -    
 flat-2         both       flat timing  +32.0    0       +9.0    -          -      -             ``flat-2.rst``
 so-top-2       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
 ir-spread-1    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-1.rst``
+ci-2           both       bench        -        -       -       -          -      -             mutants 29/30 and 27/30
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
+
+Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
+for the mutants that survived so-engine-2 and so-top-2. The engine's mutant
+check caught 29 of 30 mutants and 18 of 20 control mutants (26 and 16
+before), and the top's 27 of 30 and 20 of 20. The survivors are those that
+``tb/README.rst`` section 7 shows to be invisible at the ports. Coverage
+stayed at 99.8% of lines and 99.1% of branches in the engine, and 99.8% and
+99.1% at the top. CI took 27 minutes.
