@@ -23,7 +23,8 @@ ENGINE_PICTURE      := $(ROOT)/doc/images/mf_engine_placed.png
 # kept out of repair.
 ENGINE_DONT_USE     := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
-ENGINE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one after another, also under make -j.
+ENGINE_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ENGINE_DIR)/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(ENGINE_ORFS) \

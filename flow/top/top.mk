@@ -31,7 +31,8 @@ TOP_ENGINE_VIEWS := $(TOP_VIEWS)/mf_engine.lef $(TOP_VIEWS)/mf_engine_slow.lib \
 # one on its command line. Scan flops are kept out of repair.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stages run one after another, also under make -j.
+TOP_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_DIR)/config.mk \
 	FLOW_HOME=$(FLOW_HOME) \
 	WORK_HOME=$(TOP_ORFS) \
