@@ -415,19 +415,25 @@ stand in the channel.
 Engines route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power
 only. The engines carry M5 and M6 straps over the macros, and their supply
 pins are the M6 straps. The top joins them with M7 straps and a M8 and M9
-mesh fed from a bump array. The static IR limit of 3% per rail is split as
-1.0% in the engine and 2.0% in the top, because the drops of the two levels
-add. Each macro is taken at 4 mW, so an engine's SRAMs draw 72 mW. In the
-top's run each engine is a macro whose power is the engine's own figure from
-its sign-off run (SRAMs and logic), which the sign-off command takes by
-default for a hardened block, so the top's grid carries the current of all
-four engines and not only that of its own cells. The command draws that
-power at the centre of each of an engine's 20 M6 supply pins per net, where
-the cells draw it along the 289 um straps, which the top's M7 straps cross
-every 10.8 um. The project's own check (``make ir-spread``) therefore cuts
-the pins into 3.6 um pieces, one for each of the engine's M5 crossings, and
-solves the top's grid again. SLVT cells stay under 35% of cells at each
-level.
+mesh fed from a bump array. The bumps of each rail stand 50 um apart in both
+directions, with 16 um pads, and the VSS array is offset by half a pitch.
+Each bump feeds the M9 strap under its pad at three points, 7 um apart. The
+floorplan generator writes these points, and the sign-off configuration
+includes a committed copy (``signoff/altmuhl_mf.sources.toml``), which the
+top's floorplan stage compares with its own. Both the sign-off command and
+the project's drop check feed the grid only there. The static IR limit of 3%
+per rail is split as 1.0% in the engine and 2.0% in the top, because the
+drops of the two levels add. Each macro is taken at 4 mW, so an engine's
+SRAMs draw 72 mW. In the top's run each engine is a macro whose power is the
+engine's own figure from its sign-off run (SRAMs and logic), which the
+sign-off command takes by default for a hardened block, so the top's grid
+carries the current of all four engines and not only that of its own cells.
+The command draws that power at the centre of each of an engine's 20 M6
+supply pins per net, where the cells draw it along the 289 um straps, which
+the top's M7 straps cross every 10.8 um. The project's own check (``make
+ir-spread``) therefore cuts the pins into 3.6 um pieces, one for each of the
+engine's M5 crossings, and solves the top's grid again. SLVT cells stay
+under 35% of cells at each level.
 
 10. Verification
 ================

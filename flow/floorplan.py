@@ -592,9 +592,7 @@ def top(args):
         f"export CORE_AREA = {' '.join(um(v) for v in die)}\n")
     (out / "altmuhl_mf_floorplan.tcl").write_text(
         top_tcl(die, (spine_lo, spine_hi), engines, blockages, boxes, straps, pins))
-    (out / "altmuhl_mf_sources.toml").write_text("".join(
-        f"sources.{net} = [" + ", ".join(f'["{l}", {x}, {y}]' for l, x, y in points) + "]\n"
-        for net, points in sources.items()))
+    (out / "altmuhl_mf.sources.toml").write_text(top_sources(sources))
     (out / "altmuhl_mf_floorplan.json").write_text(json.dumps({
         "design": "altmuhl_mf", "die": die, "spine": [spine_lo, spine_hi],
         "south_band": south_y, "channel": channel, "channel_max": TOP["channel_max"],
@@ -606,6 +604,23 @@ def top(args):
         "figures": figures}, indent=1) + "\n")
     for key, value in figures.items():
         print(f"{key:22s} {value}")
+
+
+def top_sources(sources):
+    # Three feed points a bump, on the M9 strap under its pad. The sign-off
+    # configuration includes a committed copy, which the flow compares.
+    lines = [
+        "# " + "=" * 74,
+        "# altmuhl_mf.sources.toml : bump feed points, written by flow/floorplan.py",
+        "# " + "=" * 74,
+        "",
+        "[power]",
+    ]
+    for net, points in sources.items():
+        lines.append(f"sources.{net} = [")
+        lines += [f'  ["{layer}", {x}, {y}],' for layer, x, y in points]
+        lines.append("]")
+    return "\n".join(lines) + "\n"
 
 
 def top_tcl(die, spine, engines, blockages, boxes, straps, pins):

@@ -11,6 +11,7 @@ import subprocess
 import sys
 import tempfile
 import time
+import tomllib
 from pathlib import Path
 
 RAILS = ("VDD", "VSS")
@@ -152,11 +153,39 @@ def instance_powers(path, engine_watts):
 
 
 # ==========================================================================
+# Feed points
+# ==========================================================================
+
+def feed_points(path):
+    # The bump points of the sign-off configuration, as Tcl lists that the
+    # solver script turns into block pins
+    with path.open("rb") as stream:
+        sources = tomllib.load(stream).get("power", {}).get("sources", {})
+    lines = []
+    counts = {}
+    for rail in RAILS:
+        points = sources.get(rail)
+        if not points:
+            raise ValueError(f"{path}: no feed points for {rail}")
+        for point in points:
+            if len(point) != 3 or not isinstance(point[0], str) or \
+                    not all(isinstance(value, (int, float)) for value in point[1:]):
+                raise ValueError(f"{path}: feed point {point} of {rail} is not [layer, x, y]")
+        counts[rail] = len(points)
+        lines.append(f"set ::feed_points({rail}) {{" +
+                     " ".join(f"{{{layer} {x} {y}}}" for layer, x, y in points) + "}")
+    return "\n".join(lines) + "\n", counts
+
+
+# ==========================================================================
 # Results
 # ==========================================================================
 
-def solver_figures(log, rails, expected_shapes, power_rows):
+def solver_figures(log, rails, expected_shapes, power_rows, feeds=None):
     text = log.read_text(errors="replace")
+    for rail, count in (feeds or {}).items():
+        if f"ir_spread: feed points {rail} {count}" not in text:
+            raise ValueError(f"{log}: the solver was not fed at the {count} points of {rail}")
     figures = {}
     net = None
     for line in text.splitlines():
@@ -251,6 +280,13 @@ def run(args):
     environment = dict(os.environ, IR_PLATFORM=str(args.platform), IR_SUPPLY=str(args.supply),
                        IR_ENGINE_LEF=str(lef_path), IR_DEF=str(args.def_file.resolve()),
                        IR_POWERS=str(power_path), IR_NETS=" ".join(RAILS), IR_OUT=str(out))
+    feeds = None
+    if args.sources is not None:
+        text, feeds = feed_points(args.sources)
+        feed_path = out / "feed_points.tcl"
+        feed_path.write_text(text)
+        environment["IR_FEEDS"] = str(feed_path)
+        print(f"INFO  fed at {', '.join(f'{count} {rail} points' for rail, count in feeds.items())}")
     log = out / "openroad.log"
     start = time.monotonic()
     with log.open("w") as stream:
@@ -263,7 +299,7 @@ def run(args):
         raise ValueError(f"the solver exited with {result.returncode} after '{notes[-1] if notes else 'no step'}'")
 
     expected = {rail: shapes[rail][1] for rail in RAILS}
-    figures = solver_figures(log, RAILS, expected, len(powers))
+    figures = solver_figures(log, RAILS, expected, len(powers), feeds)
     passed = True
     for rail in RAILS:
         drops = terminal_drops(out / f"{rail}.voltage.csv", rail, args.supply)
@@ -365,6 +401,22 @@ def selftest():
         results["an instance without power fails"] = fails(
             lambda: solver_figures(root / "unmatched.log", ["VDD"], {"VDD": 20}, 5))
 
+        (root / "sources.toml").write_text(
+            '[power]\nsources.VDD = [["M9", 10.0, 3.0], ["M9", 10.0, 10.0]]\n'
+            'sources.VSS = [["M9", 35.0, 28.0]]\n')
+        text, counts = feed_points(root / "sources.toml")
+        results["feed points become Tcl lists"] = (
+            counts == {"VDD": 2, "VSS": 1} and "set ::feed_points(VDD) {{M9 10.0 3.0} {M9 10.0 10.0}}" in text)
+        (root / "no_vss.toml").write_text('[power]\nsources.VDD = [["M9", 10.0, 3.0]]\n')
+        results["feed points without VSS fail"] = fails(lambda: feed_points(root / "no_vss.toml"))
+        (root / "short.toml").write_text('[power]\nsources.VDD = [[10.0, 3.0]]\nsources.VSS = [["M9", 1, 2]]\n')
+        results["a feed point without its layer fails"] = fails(lambda: feed_points(root / "short.toml"))
+        (root / "fed.log").write_text(report.replace("ir_spread: done", "ir_spread: feed points VDD 2\nir_spread: done"))
+        results["a run fed at the points passes the log check"] = not fails(
+            lambda: solver_figures(root / "fed.log", ["VDD"], {"VDD": 20}, 5, {"VDD": 2}))
+        results["a run fed over the strap pins fails the log check"] = fails(
+            lambda: solver_figures(root / "whole.log", ["VDD"], {"VDD": 20}, 5, {"VDD": 2}))
+
     drops = {"u_cell": (0.004, 1.0, 1.0), **{name: (0.003, 2.0, 2.0) for name in engines}}
     good, _ = judge("VDD", 0.004, drops, engines, 0.7, 2.0)
     over, _ = judge("VDD", 0.0475, drops, engines, 0.7, 2.0)
@@ -389,6 +441,7 @@ def main():
     parser.add_argument("--out", type=Path, help="build folder")
     parser.add_argument("--pitch", type=float, default=PITCH_UM, help="piece length in um")
     parser.add_argument("--no-split", action="store_true", help="keep the engine pins whole")
+    parser.add_argument("--sources", type=Path, help="sign-off file with the bump feed points")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit", type=float, default=2.0, help="the top's share in percent")
     parser.add_argument("--threads", type=int, default=4)
@@ -401,7 +454,8 @@ def main():
     if None in (args.top, args.def_file, args.engine_lef, args.out):
         parser.error("--top, --def, --engine-lef and --out are needed")
     print(f"ir_spread: {args.def_file} with {args.engine_lef}, "
-          f"{'whole pins' if args.no_split else f'pieces of {args.pitch} um'}")
+          f"{'whole pins' if args.no_split else f'pieces of {args.pitch} um'}, "
+          f"fed {f'at the points of {args.sources}' if args.sources else 'over the M9 block pins'}")
     try:
         passed = run(args)
     except (OSError, ValueError, subprocess.SubprocessError) as error:

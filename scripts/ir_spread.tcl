@@ -132,7 +132,35 @@ if {$missing > 0 || $matched != [dict size $power]} {
 # Analysis
 # ==========================================================================
 
-# Each net is fed over the top's own block pins, which are its M9 straps
+# Each net is fed over the top's own block pins, which are its M9 straps,
+# or at the bump points, which then become the block pins. A point takes a
+# square as wide as the 1.6 um M9 straps under the pads.
+if {[info exists ::env(IR_FEEDS)]} {
+  source $::env(IR_FEEDS)
+  set half [expr {round(0.8 * $units)}]
+  foreach name $::env(IR_NETS) {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      puts "ir_spread: error no block pin $name"
+      exit 1
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    foreach point $::feed_points($name) {
+      lassign $point layer_name x y
+      set layer [$tech findLayer $layer_name]
+      set bpin [odb::dbBPin_create $bterm]
+      set cx [expr {round($x * $units)}]
+      set cy [expr {round($y * $units)}]
+      odb::dbBox_create $bpin $layer [expr {$cx - $half}] [expr {$cy - $half}] \
+        [expr {$cx + $half}] [expr {$cy + $half}]
+      $bpin setPlacementStatus FIRM
+    }
+    puts "ir_spread: feed points $name [llength [$bterm getBPins]]"
+  }
+}
+
 foreach name $::env(IR_NETS) {
   puts "ir_spread: analysis $name"
   analyze_power_grid -net $name -voltage_file $::env(IR_OUT)/$name.voltage.csv

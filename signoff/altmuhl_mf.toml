@@ -2,7 +2,7 @@
 # altmuhl_mf.toml : sign-off configuration of the Altmuhl-MF top level
 # ==========================================================================
 
-include = "signoff/altmuhl_mf.limits.toml"
+include = ["signoff/altmuhl_mf.limits.toml", "signoff/altmuhl_mf.sources.toml"]
 design  = "designs/altmuhl_mf.json"
 
 [files]

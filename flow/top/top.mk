@@ -64,7 +64,7 @@ endef
 TOP_FLOORPLAN_INPUTS := $(TOP_SYNTH_V) $(TOP_SDC) $(TOP_ENGINE_VIEWS) \
 	$(ROOT)/flow/floorplan.py $(TOP_DIR)/top.mk $(TOP_DIR)/config.mk $(TOP_DIR)/pins.tcl \
 	$(TOP_DIR)/floorplan.tcl $(TOP_DIR)/macros.tcl $(TOP_DIR)/pdn.tcl \
-	$(ROOT)/flow/common/scan_swap.tcl
+	$(ROOT)/flow/common/scan_swap.tcl $(ROOT)/signoff/altmuhl_mf.sources.toml
 
 $(eval $(call content_stamp,$(TOP_BUILD)/floorplan/inputs.sha,$(TOP_FLOORPLAN_INPUTS),$(TOP_VIEWS)))
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_SYNTH_V) $(TOP_VIEWS)/mf_engine.lef
@@ -73,6 +73,9 @@ $(TOP_BUILD)/floorplan/altmuhl_mf.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	set -o pipefail; $(PYTHON) $(ROOT)/flow/floorplan.py top --netlist $(TOP_SYNTH_V) \
 	  --lef $(TOP_VIEWS)/mf_engine.lef $(addprefix --lef ,$(TOP_CELL_LEFS)) --out $(TOP_BUILD)/floorplan \
 	  | tee $(TOP_BUILD)/floorplan/floorplan.txt
+	cmp -s $(TOP_BUILD)/floorplan/altmuhl_mf.sources.toml $(ROOT)/signoff/altmuhl_mf.sources.toml \
+	  || { echo "floorplan: the bumps differ from signoff/altmuhl_mf.sources.toml," \
+	       "which takes a copy of $(TOP_BUILD)/floorplan/altmuhl_mf.sources.toml"; exit 1; }
 	rm -rf $(TOP_ORFS)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_SYNTH_V) $(TOP_RESULTS)/1_2_yosys.v
