@@ -87,7 +87,9 @@ S3   moderate  The top's IR run had no power for the         Each engine counts 
                                                              the same GDS.                                    622 mW and reads 6.79% with each engine's
                                                                                                               current at its pins' centres (a tool row in
                                                                                                               ``signoff/pending``). Run ir-spread-1 reads
-                                                                                                              0.91% with it along the pins.
+                                                                                                              0.91% with it along the pins. Fed at the
+                                                                                                              bumps, so-top-3 reads 9.68% and ir-spread-2
+                                                                                                              1.13%.
 S4   moderate  A job for a disabled context: holding its     Such a job is read and discarded, its credit     bench ``disabled_and_cfg``.
                beats stalls the stream, dropping them loses  returned, and one job-end record is sent. The
                the parser's job end.                         enable bit resets to 1.

@@ -33,6 +33,10 @@ flat-2         both       flat timing  +32.0    0       +9.0    -          -    
 so-top-2       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
 ir-spread-1    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-1.rst``
 ci-2           both       bench        -        -       -       -          -      -             mutants 29/30 and 27/30
+ci-3           both       CI           -        -       -       -          -      -             clean clone, 37 minutes
+so-engine-3    mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   rebuilt, PASS as so-engine-2
+so-top-3       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-3.rst``, OPEN
+ir-spread-2    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-2.rst``, bumps
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -42,3 +46,14 @@ before), and the top's 27 of 30 and 20 of 20. The survivors are those that
 ``tb/README.rst`` section 7 shows to be invisible at the ports. Coverage
 stayed at 99.8% of lines and 99.1% of branches in the engine, and 99.8% and
 99.1% at the top. CI took 27 minutes.
+
+Run ci-3 is the CI target on commit ``b0e77e5`` in a clean clone, beside a
+layout build. It passed in 37 minutes with the same mutant survivors as
+ci-2. Run so-engine-3 is the engine's whole sign-off run on a layout rebuilt
+from that commit in an empty build folder. Every figure equalled those of
+so-engine-2, so the flow repeats exactly, and the verdict was SIGNOFF PASS
+with 28 checks passed (``signoff/reports/mf_engine.full-3.txt``). The
+mutant check left survivors 3, 102 and 105, which ``tb/README.rst``
+section 7 answers. A second draw of DRC windows on the same layout
+(``--only drc --seed 2``) passed too. It ran on another 132 of the 660
+windows, which may overlap the first draw.
