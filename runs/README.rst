@@ -37,6 +37,8 @@ ci-3           both       CI           -        -       -       -          -    
 so-engine-3    mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   rebuilt, PASS as so-engine-2
 so-top-3       altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-3.rst``, OPEN
 ir-spread-2    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-2.rst``, bumps
+ci-4           both       CI           -        -       -       -          -      -             clean clone, 35 minutes
+so-top-drc2    altmuhl_mf DRC          -        -       -       -          -      -             second draw of windows, passed
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -57,3 +59,9 @@ mutant check left survivors 3, 102 and 105, which ``tb/README.rst``
 section 7 answers. A second draw of DRC windows on the same layout
 (``--only drc --seed 2``) passed too. It ran on another 132 of the 660
 windows, which may overlap the first draw.
+
+Run ci-4 is the CI target on commit ``73a5f7f`` in a clean clone, with the
+top's drop fed at the bumps. It passed in 35 minutes, beside a DRC run. Run
+so-top-drc2 is a second draw of the top's DRC windows on the layout of
+so-top-3 (``--only drc --seed 2``). It passed on another 668 of the 3,337
+windows, which may overlap the first draw, and took 95 minutes on 6 cores.

@@ -64,5 +64,7 @@ all 1,662 n-wells of each engine copy and the top's own 2,424 on a tap.
 ==============
 
 DRC ran on the command's default draw of 668 of the die's 3,337 windows,
-the same draw as in so-top-2. Paths that touch the SRAMs rest on their
+the same draw as in so-top-2. A second draw of 668 windows on the same
+layout (run so-top-drc2, ``--seed 2``) passed too, so at most 1,336 of the
+windows have been checked. Paths that touch the SRAMs rest on their
 typical views only.
