@@ -43,3 +43,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_steps_per_kcycle"   # tree steps per 1000 core cycles of the slowest partition, throughput workload
 min = 400
+
+[[goal]]
+figure = "die_area_um2"             # outline: engines at 62% side by side about the spine, 1.5 wide by 1 high (about 703 x 461 um)
+max = 330000

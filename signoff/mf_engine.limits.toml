@@ -28,3 +28,7 @@ macro_mw = { fakeram_256x128 = 4.0 }
 [[goal]]
 figure = "bench_steps_per_kcycle"   # tree steps per 1000 core cycles of the slowest partition, throughput workload
 min = 400
+
+[[goal]]
+figure = "die_area_um2"             # outline at 62%: 18 macros (25,281 um2) and 13,263 um2 of cells, over 0.62
+max = 62200
