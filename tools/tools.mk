@@ -97,7 +97,7 @@ synth: synth-engine synth-top
 
 # The newest netlist of each level's flow stages. It is looked up when the
 # recipe runs, after the layout steps before it.
-last_netlist = $$(ls -t $(foreach stage,synth floorplan place cts route,$(BUILD)/$(1)/$(stage)/$(1).v) 2> /dev/null | head -1)
+last_netlist = $$(ls -t $(foreach stage,synth floorplan place cts route eco,$(BUILD)/$(1)/$(stage)/$(1).v) 2> /dev/null | head -1)
 first_file = $$(for file in $(1); do if test -f $$file; then echo $$file; break; fi; done)
 ENGINE_NETLIST ?= $(call last_netlist,mf_engine)
 TOP_NETLIST    ?= $(call last_netlist,altmuhl_mf)
@@ -204,13 +204,15 @@ ci-bench:
 	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mf_engine.bench
 	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
 
-# Both levels through detailed routing, then slack, hold and router DRC of
-# the last stage against signoff/pending
+# Both levels through detailed routing and the post-route ECO, then slack,
+# hold and router DRC of the last stage against signoff/pending
 ci-layout:
 	$(MAKE) place-engine
 	$(MAKE) route-engine
+	$(MAKE) eco-engine
 	$(MAKE) views-engine
 	$(MAKE) route-top
+	$(MAKE) eco-top
 	$(PYTHON) scripts/check_flow.py --build $(BUILD) mf_engine altmuhl_mf
 
 ci-early:
