@@ -32,8 +32,8 @@ include checks/flat.mk
 # any of them failed.
 .PHONY: signoff
 signoff:
-	$(MAKE) place-engine route-engine views-engine
-	$(MAKE) route-top gds-top
+	$(MAKE) place-engine route-engine eco-engine views-engine
+	$(MAKE) route-top eco-top
 	status=0; \
 	  $(SIGNOFF) run signoff/mf_engine.toml --out $(BUILD)/signoff/mf_engine.full || status=1; \
 	  $(SIGNOFF) run signoff/altmuhl_mf.toml --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
@@ -47,7 +47,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff: route-engine views-engine gds-top
+handoff: eco-engine views-engine eco-top
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/mf_engine $(HANDOFF)/altmuhl_mf
 	cp $(BUILD)/mf_engine/route/mf_engine.gds $(BUILD)/mf_engine/route/mf_engine.v \

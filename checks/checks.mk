@@ -73,7 +73,7 @@ ir-split:
 IR_SPREAD_BUILD ?= $(CHECKS_BUILD)/ir_spread
 
 ir-spread:
-	$(PYTHON) scripts/ir_spread.py --top $(IR_TOP) --def $(BUILD)/altmuhl_mf/route/altmuhl_mf.def \
+	$(PYTHON) scripts/ir_spread.py --top $(IR_TOP) --def $(BUILD)/altmuhl_mf/eco/altmuhl_mf.def \
 	  --engine-lef $(BUILD)/mf_engine/views/mf_engine.lef --runs runs/signoff.csv \
 	  --sources signoff/altmuhl_mf.sources.toml --platform $(PLATFORM_DIR) --out $(IR_SPREAD_BUILD)
 
@@ -82,7 +82,7 @@ ir-spread:
 # ==========================================================================
 
 # Stands in for the sign-off wells item at the top (signoff/pending)
-WELL_GDS ?= $(BUILD)/altmuhl_mf/route/altmuhl_mf.gds
+WELL_GDS ?= $(BUILD)/altmuhl_mf/eco/altmuhl_mf.gds
 
 well-taps: gds-top
 	$(PYTHON) scripts/well_taps.py $(WELL_GDS)

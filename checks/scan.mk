@@ -11,7 +11,7 @@ scan: scan-engine scan-top
 
 # Netlist of the newest layout database of a level, which its stage report
 # writes beside it. A netlist older than its database fails the check.
-scan_netlist = $$(database=$$(ls -t $(foreach stage,place cts route,$(BUILD)/$(1)/$(stage)/$(1).odb) 2> /dev/null | head -1); \
+scan_netlist = $$(database=$$(ls -t $(foreach stage,place cts route eco,$(BUILD)/$(1)/$(stage)/$(1).odb) 2> /dev/null | head -1); \
   netlist=$${database%.odb}.v; \
   if test -n "$$database" && test ! "$$database" -nt "$$netlist"; then echo $$netlist; else echo no-current-netlist-of-$(1); fi)
 SCAN_ENGINE_NETLIST ?= $(call scan_netlist,mf_engine)

@@ -9,7 +9,7 @@ import sys
 import tempfile
 from pathlib import Path
 
-STAGES = ["route", "cts", "place"]
+STAGES = ["eco", "route", "cts", "place"]
 
 SETUP_PATTERNS = [
     re.compile(r"^worst setup slack\s+(-?[\d.]+)\s*ps", re.M),
@@ -20,6 +20,8 @@ HOLD_PATTERNS = [
     re.compile(r"^worst slack min\s+(-?[\d.]+)", re.M),
 ]
 DRC_PATTERN = re.compile(r"Number of violations = (\d+)")
+ECO_DRC_PATTERN = re.compile(r"^eco: router violations after the ECO: (\d+)", re.M)
+ECO_UNCHANGED = re.compile(r"^eco: nothing to place or route", re.M)
 
 
 # --------------------------------------------------------------------------
@@ -54,6 +56,14 @@ def read_figures(level, stage, folder):
         "hold": first_figure(HOLD_PATTERNS, hold_texts),
         "drc": None,
     }
+    if stage == "eco":
+        text = "\n".join(p.read_text(errors="replace") for p in sorted(folder.glob("eco.rpt")))
+        counts = [int(n) for n in ECO_DRC_PATTERN.findall(text)]
+        if counts:
+            figures["drc"] = counts[-1]
+        elif ECO_UNCHANGED.search(text):
+            # Nothing was routed again, so the routing stage's count stands
+            figures["drc"] = read_figures(level, "route", folder.parent / "route")["drc"]
     if stage == "route":
         logs = sorted(folder.glob("*.txt")) + sorted(folder.glob("*.log"))
         logs += sorted(folder.parent.glob("orfs/logs/*/*/*/5_2_route.log"))
@@ -86,7 +96,7 @@ def judge(level, stage, figures, keys):
         value = figures[name]
         key = f"flow-{level}-{name}"
         if value is None:
-            if name == "drc" and stage != "route":
+            if name == "drc" and stage not in ("route", "eco"):
                 continue
             failures.append(f"{level} {stage}: no {name} figure in the stage's reports")
             continue
@@ -105,7 +115,7 @@ def run(build, levels, pending):
     for level in levels:
         stage, folder = last_stage(build, level)
         if stage is None:
-            failures.append(f"{level}: no placed, clock-tree or routed database")
+            failures.append(f"{level}: no placed, clock-tree, routed or repaired database")
             continue
         lines, level_failures = judge(level, stage, read_figures(level, stage, folder), keys)
         print("\n".join(lines))
@@ -136,7 +146,21 @@ def selftest():
         listed = run(build, ["blk"], pending)
         (folder / "timing.rpt").write_text("nothing here\n")
         unread = run(build, ["blk"], pending)
-    ok = unlisted == 1 and listed == 0 and unread == 1
+
+        # A repaired stage: its own router count, or the routing stage's
+        eco = build / "blk" / "eco"
+        eco.mkdir()
+        (eco / "blk.odb").write_text("")
+        (eco / "timing.rpt").write_text("worst setup slack  5.0 ps\nworst hold slack   3.0 ps\n")
+        (eco / "eco.rpt").write_text("eco: router violations after the ECO: 2\n")
+        eco_routed = run(build, ["blk"], Path(scratch) / "none")
+        (eco / "eco.rpt").write_text("eco: nothing to place or route\n")
+        (folder / "route.txt").write_text("[INFO DRT-0199]   Number of violations = 0.\n")
+        eco_unchanged = run(build, ["blk"], Path(scratch) / "none")
+        (eco / "eco.rpt").write_text("eco: level blk\n")
+        eco_unread = run(build, ["blk"], Path(scratch) / "none")
+    ok = (unlisted == 1 and listed == 0 and unread == 1
+          and eco_routed == 1 and eco_unchanged == 0 and eco_unread == 1)
     print("SELFTEST " + ("PASS" if ok else "FAIL"))
     return 0 if ok else 1
 

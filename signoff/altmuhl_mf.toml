@@ -7,8 +7,8 @@ design  = "designs/altmuhl_mf.json"
 
 [files]
 synth = "build/altmuhl_mf/synth/altmuhl_mf.v"
-def   = "build/altmuhl_mf/route/altmuhl_mf.def"
-gds   = "build/altmuhl_mf/route/altmuhl_mf.gds"
+def   = "build/altmuhl_mf/eco/altmuhl_mf.def"
+gds   = "build/altmuhl_mf/eco/altmuhl_mf.gds"
 
 # ==========================================================================
 # Timing
@@ -45,7 +45,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "mf_engine"
 lef  = "build/mf_engine/views/mf_engine.lef"
-gds  = "build/mf_engine/route/mf_engine.gds"
+gds  = "build/mf_engine/eco/mf_engine.gds"
 lib  = { slow = "build/mf_engine/views/mf_engine_slow.lib", typical = "build/mf_engine/views/mf_engine_typical.lib", fast = "build/mf_engine/views/mf_engine_fast.lib" }
 
 # ==========================================================================

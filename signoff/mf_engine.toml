@@ -7,8 +7,8 @@ design  = "designs/mf_engine.json"
 
 [files]
 synth = "build/mf_engine/synth/mf_engine.v"
-def   = "build/mf_engine/route/mf_engine.def"
-gds   = "build/mf_engine/route/mf_engine.gds"
+def   = "build/mf_engine/eco/mf_engine.def"
+gds   = "build/mf_engine/eco/mf_engine.gds"
 
 # ==========================================================================
 # Timing

@@ -14,7 +14,7 @@ ENGINE_RESULTS      := $(ENGINE_ORFS)/results/asap7/mf_engine/base
 ENGINE_SYNTH_NETLIST ?= $(ENGINE_BUILD)/synth/mf_engine.v
 ENGINE_SDC          ?= $(ROOT)/constraints/mf_engine.sdc
 ENGINE_THREADS      ?= 4
-ENGINE_VIEW_STAGE   ?= route
+ENGINE_VIEW_STAGE   ?= eco
 ENGINE_PLATFORM     := $(FLOW_HOME)/platforms/asap7
 ENGINE_PICTURE      := $(ROOT)/doc/images/mf_engine_placed.png
 
@@ -46,7 +46,7 @@ endef
 ENGINE_LEFS := $(ENGINE_PLATFORM)/lef/fakeram_256x128.lef \
 	$(wildcard $(ENGINE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-.PHONY: floorplan-engine place-engine cts-engine route-engine views-engine engine-force
+.PHONY: floorplan-engine place-engine cts-engine route-engine eco-engine views-engine engine-force
 engine-force:
 
 # --------------------------------------------------------------------------
@@ -167,6 +167,49 @@ $(ENGINE_BUILD)/route/mf_engine.def: $(ENGINE_BUILD)/route/mf_engine.odb $(ENGIN
 route-engine: $(ENGINE_BUILD)/route/mf_engine.def
 
 # --------------------------------------------------------------------------
+# Post-route ECO
+# --------------------------------------------------------------------------
+
+# Slew, capacitance, setup and hold on the extracted layout at the slow and
+# fast corner. Hold is held to the flow's own margin of 10 ps: the 5 ps that
+# the engine keeps for flat timing, and 5 ps that routing and extraction
+# took from the clock-tree stage's figures.
+ENGINE_ECO_HOLD_MARGIN  ?= 10
+ENGINE_ECO_SETUP_MARGIN ?= 0
+ENGINE_ECO_RESULTS      := $(ENGINE_ORFS)/results/asap7/mf_engine/eco
+ENGINE_ECO_SETTINGS      = $(ENGINE_ECO_HOLD_MARGIN) $(ENGINE_ECO_SETUP_MARGIN) $(ENGINE_DONT_USE)
+
+$(ENGINE_BUILD)/eco/inputs.sha: $(ENGINE_BUILD)/route/mf_engine.odb engine-force
+	@mkdir -p $(dir $@)
+	@sum=$$({ cat $(ENGINE_BUILD)/route/inputs.sha $(ROOT)/flow/common/eco.tcl $(ENGINE_SDC); \
+	  echo '$(ENGINE_ECO_SETTINGS)'; } | sha256sum | cut -c1-32); \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo $$sum > $@; fi
+
+# The repaired layout is streamed by the flow as a variant of its own
+$(ENGINE_BUILD)/eco/mf_engine.gds: $(ENGINE_BUILD)/eco/inputs.sha
+	cd $(ENGINE_BUILD)/eco && rm -f mf_engine.* eco.rpt && \
+	  ECO_LEVEL=mf_engine ECO_DB=../route/mf_engine.odb ECO_SDC=$(ENGINE_SDC) ECO_OUT=. \
+	  ECO_PLATFORM=$(ENGINE_PLATFORM) ECO_THREADS=$(ENGINE_THREADS) ECO_VTS="LVT RVT SLVT" \
+	  ECO_MACRO_LIBS_slow=$(SRAM_LIB) ECO_MACRO_LIBS_fast=$(SRAM_LIB) ECO_LAYERS=M2-M6 \
+	  ECO_HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) \
+	  ECO_DONT_USE="$(ENGINE_DONT_USE)" \
+	  $(PNR_EXE) -no_init -threads $(ENGINE_THREADS) -exit $(ROOT)/flow/common/eco.tcl > eco.log 2>&1 \
+	  || { tail -20 eco.log; rm -f mf_engine.odb; exit 1; }
+	grep -v '^eco:   resized' $(ENGINE_BUILD)/eco/eco.rpt
+	rm -rf $(ENGINE_ECO_RESULTS)
+	mkdir -p $(ENGINE_ECO_RESULTS) $(ENGINE_ORFS)/logs/asap7/mf_engine/eco
+	cp $(ENGINE_BUILD)/eco/mf_engine.def $(ENGINE_ECO_RESULTS)/6_final.def
+	cp $(ENGINE_BUILD)/eco/mf_engine.odb $(ENGINE_ECO_RESULTS)/6_final.odb
+	$(ENGINE_FLOW) FLOW_VARIANT=eco do-gds
+	cp $(ENGINE_BUILD)/route/mf_engine.sdc $(ENGINE_BUILD)/eco/mf_engine.sdc
+	cp $(ENGINE_ECO_RESULTS)/6_final.gds $@
+
+$(ENGINE_BUILD)/eco/timing.rpt: $(ENGINE_BUILD)/eco/mf_engine.gds $(ENGINE_DIR)/report.tcl $(ENGINE_DIR)/libraries.tcl
+	$(call engine_report,eco)
+
+eco-engine: $(ENGINE_BUILD)/eco/timing.rpt
+
+# --------------------------------------------------------------------------
 # Views for the top
 # --------------------------------------------------------------------------
 
@@ -175,7 +218,9 @@ route-engine: $(ENGINE_BUILD)/route/mf_engine.def
 ENGINE_VIEW_INPUTS := $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE)/inputs.sha \
 	$(ENGINE_DIR)/views.tcl $(ENGINE_DIR)/libraries.tcl $(ENGINE_SDC)
 
-$(ENGINE_BUILD)/views/inputs.sha: $(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE)/mf_engine.odb engine-force
+ENGINE_VIEW_DB := $(if $(filter eco,$(ENGINE_VIEW_STAGE)),$(ENGINE_BUILD)/eco/mf_engine.gds,$(ENGINE_BUILD)/$(ENGINE_VIEW_STAGE)/mf_engine.odb)
+
+$(ENGINE_BUILD)/views/inputs.sha: $(ENGINE_VIEW_DB) engine-force
 	$(call engine_stamp,$@,$(ENGINE_VIEW_INPUTS))
 
 $(ENGINE_BUILD)/views/mf_engine.lef: $(ENGINE_BUILD)/views/inputs.sha

@@ -19,7 +19,7 @@ write_verilog mf_engine.v
 # Parasitics
 # --------------------------------------------------------------------------
 
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef mf_engine_slow.spef
   read_spef mf_engine_slow.spef

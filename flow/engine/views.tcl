@@ -20,7 +20,7 @@ if {$stage ne "place"} {
 read_sdc $::env(ENGINE_SDC_FILE)
 source $platform/setRC.tcl
 
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef mf_engine_$corner.spef
   read_spef mf_engine_$corner.spef

@@ -21,7 +21,7 @@ foreach vt {R L} {
 }
 read_liberty $::env(TOP_VIEWS)/mf_engine_$corner.lib
 read_db $::env(TOP_DB)
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TOP_SDC_FILE)
@@ -81,7 +81,7 @@ dict for {name box} $engines {
 if {$stage eq "floorplan"} {
   exit
 }
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef altmuhl_mf_$corner.spef
   read_spef altmuhl_mf_$corner.spef
@@ -91,7 +91,7 @@ if {$stage eq "route"} {
   }
   estimate_parasitics -placement
 }
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
   set_propagated_clock [all_clocks]
 }
 
@@ -182,7 +182,7 @@ proc mean {values} {
   expr {[::tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
   lassign [engine_insertion $::env(TOP_VIEWS)/mf_engine_$corner.lib] early late
   set block [ord::get_db_block]
   foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
@@ -257,7 +257,7 @@ foreach {kind selection} $kinds {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-if {$stage in {cts route}} {
+if {$stage in {cts route eco}} {
   report_clock_skew -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -19,7 +19,7 @@ TOP_THREADS  ?= 4
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_PICTURE  := $(ROOT)/doc/images/altmuhl_mf_placed.png
 TOP_ROUTED_PICTURE := $(ROOT)/doc/images/altmuhl_mf_routed.png
-TOP_ENGINE_GDS ?= $(BUILD)/mf_engine/route/mf_engine.gds
+TOP_ENGINE_GDS ?= $(BUILD)/mf_engine/eco/mf_engine.gds
 
 TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
@@ -55,7 +55,7 @@ define top_report
 	grep -E '^(report|worst|utilization|clock)' $(TOP_BUILD)/$(1)/report_$(2).log
 endef
 
-.PHONY: floorplan-top place-top cts-top route-top gds-top
+.PHONY: floorplan-top place-top cts-top route-top eco-top gds-top
 
 # ==========================================================================
 # Floorplan
@@ -169,29 +169,53 @@ $(TOP_BUILD)/route/altmuhl_mf.odb: $(TOP_BUILD)/route/inputs.sha
 	cp $(TOP_RESULTS)/6_final.odb $@
 	$(call top_report,route,slow)
 	$(call top_report,route,fast)
-	mkdir -p $(dir $(TOP_ROUTED_PICTURE))
-	cd $(TOP_BUILD)/route && QT_QPA_PLATFORM=offscreen TOP_DEF=altmuhl_mf.def TOP_PICTURE_KIND=routed \
-	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) TOP_PICTURE=$(TOP_ROUTED_PICTURE) \
-	  openroad -no_init -exit $(TOP_DIR)/picture.tcl > picture.log 2>&1 \
-	  || { tail -20 picture.log; rm -f $@; exit 1; }
 
 route-top: $(TOP_BUILD)/route/altmuhl_mf.odb
 
 # ==========================================================================
-# GDS
+# Post-route ECO and GDS
 # ==========================================================================
 
-$(eval $(call content_stamp,$(TOP_BUILD)/route/gds_inputs.sha,$(TOP_BUILD)/route/altmuhl_mf.odb $(TOP_ENGINE_GDS),))
-$(TOP_BUILD)/route/gds_inputs.sha: $(TOP_BUILD)/route/altmuhl_mf.odb
+# Slew, capacitance, setup and hold on the extracted layout at the slow and
+# fast corner, with the engine's timing views. Hold is held to the flow's
+# own margin of 15 ps.
+TOP_ECO_HOLD_MARGIN  ?= 15
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_RESULTS      := $(TOP_ORFS)/results/asap7/altmuhl_mf/eco
 
-# The cells' and the engine's layouts are merged into the routed DEF
-$(TOP_BUILD)/route/altmuhl_mf.gds: $(TOP_BUILD)/route/gds_inputs.sha
+TOP_ECO_INPUTS := $(TOP_BUILD)/route/altmuhl_mf.odb $(ROOT)/flow/common/eco.tcl $(TOP_SDC) \
+	$(TOP_ENGINE_VIEWS) $(TOP_ENGINE_GDS) $(TOP_DIR)/report.tcl $(TOP_DIR)/picture.tcl
+TOP_ECO_SETTINGS = $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_DONT_USE)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/eco/inputs.sha,$(TOP_ECO_INPUTS),$(TOP_ECO_SETTINGS)))
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/altmuhl_mf.odb $(TOP_ENGINE_GDS)
+
+# The repaired layout, merged with the engine's by the flow as a variant of
+# its own, then the DEF, timing and picture
+$(TOP_BUILD)/eco/altmuhl_mf.gds: $(TOP_BUILD)/eco/inputs.sha
 	test -f $(TOP_ENGINE_GDS) || { echo "gds: no engine layout at $(TOP_ENGINE_GDS)"; exit 1; }
-	# An earlier stage that was redone may have cleared the flow's results,
-	# so the merge takes the routed layout from this stage's own copy
-	cp $(TOP_BUILD)/route/altmuhl_mf.def $(TOP_RESULTS)/6_final.def
-	cp $(TOP_BUILD)/route/altmuhl_mf.odb $(TOP_RESULTS)/6_final.odb
-	$(TOP_FLOW) do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cd $(TOP_BUILD)/eco && rm -f altmuhl_mf.* eco.rpt && \
+	  ECO_LEVEL=altmuhl_mf ECO_DB=../route/altmuhl_mf.odb ECO_SDC=$(TOP_SDC) ECO_OUT=. \
+	  ECO_PLATFORM=$(TOP_PLATFORM) ECO_THREADS=$(TOP_THREADS) ECO_VTS="RVT LVT" \
+	  ECO_MACRO_LIBS_slow=$(TOP_VIEWS)/mf_engine_slow.lib ECO_MACRO_LIBS_fast=$(TOP_VIEWS)/mf_engine_fast.lib \
+	  ECO_LAYERS=M2-M7 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_DONT_USE="$(TOP_DONT_USE)" \
+	  $(PNR_EXE) -no_init -threads $(TOP_THREADS) -exit $(ROOT)/flow/common/eco.tcl > eco.log 2>&1 \
+	  || { tail -20 eco.log; rm -f altmuhl_mf.odb; exit 1; }
+	grep -v '^eco:   resized' $(TOP_BUILD)/eco/eco.rpt
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ORFS)/logs/asap7/altmuhl_mf/eco
+	cp $(TOP_BUILD)/eco/altmuhl_mf.def $(TOP_ECO_RESULTS)/6_final.def
+	cp $(TOP_BUILD)/eco/altmuhl_mf.odb $(TOP_ECO_RESULTS)/6_final.odb
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	cp $(TOP_BUILD)/route/altmuhl_mf.sdc $(TOP_BUILD)/eco/altmuhl_mf.sdc
+	$(call top_report,eco,slow)
+	$(call top_report,eco,fast)
+	mkdir -p $(dir $(TOP_ROUTED_PICTURE))
+	cd $(TOP_BUILD)/eco && QT_QPA_PLATFORM=offscreen TOP_DEF=altmuhl_mf.def TOP_PICTURE_KIND=routed \
+	  TOP_PLATFORM=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) TOP_PICTURE=$(TOP_ROUTED_PICTURE) \
+	  openroad -no_init -exit $(TOP_DIR)/picture.tcl > picture.log 2>&1 \
+	  || { tail -20 picture.log; exit 1; }
+	cp $(TOP_ECO_RESULTS)/6_final.gds $@
 
-gds-top: $(TOP_BUILD)/route/altmuhl_mf.gds
+eco-top gds-top: $(TOP_BUILD)/eco/altmuhl_mf.gds
