@@ -383,15 +383,36 @@ No region is placed above 65% density.
 8.2 Top
 -------
 
-The die is derived from the engine outline, as the following table shows.
+The die is derived from the engine's outline as laid out, as the following
+table shows. Each figure is an edge of the routed top (run top-route-3,
+unchanged by the post-route ECO stage). The plan first derived 2 x 270 um
+engines, a 100 um spine and a 660 x 440 um die; the engines came out at
+291.4 x 210.3 um (section 8.1), and the die grew with them.
 
-=============================== ============================================
-Item                            Size
-=============================== ============================================
-Width                           2 x 270 um engines + 100 um spine + margins = 660 um
-Height                          2 x 200 um engines + 12 um channel + south band = 440 um
-Aspect ratio                    1.5
-=============================== ============================================
+=============================== =========== ===========================================
+Item                            Size (um)   Origin
+=============================== =========== ===========================================
+West margin                     10.368      6 sites of 1.728 um, for the west pin band
+Engine, west column             291.438     engine die (section 8.1)
+Spine                           100.818     centre logic and clock trunk; the east
+                                            column starts on the 1.728 um grid
+Engine, east column (mirrored)  291.438     engine die
+East margin                     10.962      to the 1.728 um grid (408 sites in all)
+**Width**                       **705.024**
+South band                      34.560      4 x 8.64 um: stream pins and their
+                                            registers up to the foot of the spine
+Engine, south row               210.330     engine die
+Channel                         5.670       north row starts on the 8.64 um grid
+Engine, north row               210.330     engine die; flush with the north edge
+**Height**                      **460.890**
+**Area**                        **324,939** goal at most 330,000 um2 (1.5% to spare)
+Aspect ratio                    1.53        about 1.5 wide by 1 high
+=============================== =========== ===========================================
+
+The goal on the die area (330,000 um2) is the four engines at 62% about
+the spine, 1.5 wide by 1 high, which is about 703 x 461 um. The engine's own
+goal is 62,200 um2: its 18 macros (25,281 um2) and 13,263 um2 of cells at
+62%, against a die of 291.438 x 210.330 = 61,298 um2.
 
 The engines sit in two rows either side of the spine: ``u_engine0``
 south-west, ``u_engine1`` south-east, ``u_engine2`` north-west and
