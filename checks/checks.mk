@@ -34,7 +34,7 @@ long-job: $(CHECKS_BUILD)/design.f
 # Last layout of each level, else its synthesized netlist. A level with
 # neither is still named, so that the check fails.
 VT_LIMIT ?= 35
-checks_layout = $(or $(firstword $(wildcard $(foreach stage,route cts place floorplan,$(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/synth/$(1).v)
+checks_layout = $(or $(firstword $(wildcard $(foreach stage,eco route cts place floorplan,$(BUILD)/$(1)/$(stage)/$(1).def))),$(BUILD)/$(1)/synth/$(1).v)
 VT_INPUTS ?= $(call checks_layout,mf_engine) $(call checks_layout,altmuhl_mf)
 
 vtmix:
@@ -52,6 +52,7 @@ selftests:
 	$(PYTHON) scripts/ir_split.py --selftest
 	$(PYTHON) scripts/well_taps.py --selftest
 	$(PYTHON) scripts/ir_spread.py --selftest
+	$(PYTHON) -m unittest discover -s tests/triage -q
 
 # ==========================================================================
 # IR split
