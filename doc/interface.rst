@@ -375,6 +375,49 @@ An APB access in the first cycle after ``apb_presetn`` rises completes
 normally. A beat offered in the first cycle after ``rst_n`` rises waits until
 the stream opens.
 
+6.4 Reset tests
+---------------
+
+Each reset is tested alone, in mid-traffic, with an access in the first cycle
+after it ends, and with the ports checked while the logic behind them is in
+reset. The runs of the top-level testbench that do so are listed in the
+following table. Each is selected with ``+test=NAME``, and the Altmuhl-MF
+top-level testbench description gives their steps.
+
+========= ======================= ============== =============================================
+Reset     Test                    Run            What is checked
+========= ======================= ============== =============================================
+core      alone in mid-traffic    ``core_reset`` Jobs on all 16 contexts are aborted while APB
+                                                 accesses go on. Section 5.3 errors and
+                                                 ``STATUS`` during the reset, registers kept,
+                                                 every later record against the model.
+core      first-cycle access      ``core_reset`` A beat offered from the first cycle after
+                                                 ``rst_n`` rises is taken when the stream opens,
+                                                 and its job matches the model. An APB read
+                                                 starts in the first APB cycle after it.
+core      no transfer in reset    ``core_reset`` Stream ports closed during the reset and until
+                                                 the head tables are cleared and ``STATUS``
+                                                 shows the stream open, then every
+                                                 ``s_axis_ctx_ready`` bit high.
+APB       alone in mid-traffic    ``apb_reset``  Jobs run through the reset without a lost
+                                                 record. Registers return to their reset values.
+                                                 A second reset falls while an update is
+                                                 crossing, and the next jobs run on the reset
+                                                 values.
+APB       first-cycle access      ``apb_reset``  A write in the first cycle after the first
+                                                 reset is read back and its effect reaches the
+                                                 core. A read in the first cycle after the second
+                                                 reset returns the reset value.
+APB       no transfer in reset    ``apb_reset``  ``apb_pready`` low during the reset. A write
+                                                 taken before the register file left reset would
+                                                 be lost, which the first-cycle write shows.
+========= ======================= ============== =============================================
+
+The engine's ``rst_n`` follows the core reset, so ``core_reset`` also resets
+every engine in mid-traffic. The first input that an engine sees after its
+reset is a configuration update, once every engine has cleared its head
+tables, and its first beat comes only after the stream opens.
+
 7. Shared resources and ordering
 ================================
 

@@ -541,6 +541,8 @@ module mf_tb;
   bit     tready_watch  = 1'b0;
   bit     closed_watch  = 1'b0;
   realtime open_time    = 0.0;
+  longint credit_cycle  = -1;
+  logic   rst_n_before  = 1'b0;
   bit     order_watch   = 1'b0;
   int     engine_order  [$];
 
@@ -601,12 +603,21 @@ module mf_tb;
     if (tready_watch && !s_axis_tready)
       fail("s_axis_tready fell although every beat obeyed s_axis_ctx_ready");
 
+    if (closed_watch && rst_n && !rst_n_before && s_axis_tvalid !== 1'b1)
+      fail("no beat offered in the first cycle after the core reset");
+    rst_n_before = rst_n;
+
     if (closed_watch && (s_axis_tready || s_axis_ctx_ready != 0 || m_axis_tvalid)) begin
       if (rst_n == 1'b0 || cycle < release_cycle + HEAD_CLEAR_CYCLES)
         fail("a stream port opened before the head tables could be cleared");
       closed_watch = 1'b0;
       open_time    = $realtime;
+      credit_cycle = cycle + 2;
     end
+
+    // Every credit restarts at 32, so every ready bit is high once open
+    if (cycle == credit_cycle && s_axis_ctx_ready !== 16'hFFFF)
+      fail($sformatf("s_axis_ctx_ready 0x%04h after the core reset", s_axis_ctx_ready));
 
     if (cycle > deadline) begin
       $display("watchdog: beats left %0d, records left %0d, held %0d", beats_left(),
@@ -1249,14 +1260,19 @@ module mf_tb;
     check_counters();
   endtask
 
-  // APB reset alone while the first jobs of cfg_a run
+  // APB reset alone while the first jobs of cfg_a run, then again while an
+  // update of context 2 is crossing to the core
   task automatic run_apb_reset();
     logic [31:0] data;
+    logic [31:0] steps_before;
+    logic [31:0] steps;
     logic [15:0] cfg_mask;
     longint      budget;
     bit          running;
 
     queue_mixed(1'b1, cfg_mask, budget);
+    if (!cfg_mask[2])
+      fail("case cfg_a must have a job on context 2");
     set_deadline(budget);
     @(negedge clk);
     tready_watch = 1'b1;
@@ -1279,6 +1295,10 @@ module mf_tb;
     repeat (8) apb_align();
     apb_presetn = 1'b1;
     reset_shadow();
+
+    // First access after the reset. The running job of context 2 keeps its
+    // enable, and its next job must be discarded.
+    write_field(2, 0, 32'h0);
     apb_expect(ADDR_ID, ID_VALUE);
     $display("APB reset ended at cycle %0d with %0d records left", cycle, records_left());
 
@@ -1292,6 +1312,33 @@ module mf_tb;
     drain("traffic across the APB reset");
     send_policy  = SEND_NONE;
     tready_watch = 1'b0;
+    wait_config_idle();
+
+    // Disabled job: only its job-end record, and no step counted
+    apb_read(ADDR_SNAPSHOT, data);
+    apb_read(ADDR_STEPS, steps_before);
+    queue_job(2, 8, 32);
+    @(negedge clk);
+    send_policy = SEND_READY;
+    drain("disabled job on context 2");
+    send_policy = SEND_NONE;
+    apb_read(ADDR_SNAPSHOT, data);
+    apb_read(ADDR_STEPS, steps);
+    if (steps !== steps_before)
+      fail($sformatf("STEPS(0) went from %0d to %0d over a disabled job", steps_before, steps));
+
+    // The reset falls while the update is crossing. The core must end up
+    // with the reset values, which reset_after checks on context 2.
+    write_field(2, 2, 32'd1);
+    apb_presetn = 1'b0;
+    repeat (8) apb_align();
+    apb_presetn = 1'b1;
+    reset_shadow();
+    for (int f = 0; f < FIELDS; f++)
+      check_field(2, f);
+    apb_read(ADDR_STATUS, data);
+    if (data[1:0] !== 2'b11)
+      fail($sformatf("STATUS 0x%08h after an APB reset", data));
     wait_config_idle();
 
     // The next jobs take the reset values
