@@ -1,10 +1,11 @@
 # ==========================================================================
-# flat_timing.tcl : flat timing of top and engines, one corner
+# flat_timing.tcl : flat timing of top and engines, one mode and corner
 # ==========================================================================
 
+set mode     $::env(FLAT_MODE)
 set corner   $::env(FLAT_CORNER)
 set platform $::env(FLAT_PLATFORM)
-set engines  {u_engine0 u_engine1 u_engine2 u_engine3}
+set engines  $::env(FLAT_ENGINES)
 set process  [dict get {slow SS fast FF} $corner]
 
 # ==========================================================================
@@ -36,8 +37,13 @@ foreach name $engines {
     exit 1
   }
 }
+set copies [lmap cell [get_cells -hierarchical -filter "ref_name == mf_engine"] {get_full_name $cell}]
+if {[lsort $copies] ne [lsort $engines]} {
+  puts "flat: the netlist holds engine copies $copies, not $engines"
+  exit 1
+}
 
-set ::SIGNOFF_MODE      func
+set ::SIGNOFF_MODE      $mode
 set ::clock_tree_built  1
 read_sdc $::env(FLAT_SDC)
 
@@ -46,6 +52,72 @@ read_sdc $::env(FLAT_SDC)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_propagated_clock [all_clocks]
+
+# ==========================================================================
+# Mode
+# ==========================================================================
+
+# The session stops when the constraints do not give the mode's clocks and
+# test pin values, because its slacks would then belong to another mode.
+set expected [dict get {
+  func  {core_clk 833.3   apb_clk 5000.0  test 0}
+  shift {core_clk 10000.0 apb_clk 10000.0 test 1}
+} $mode]
+set faults 0
+
+foreach clock {core_clk apb_clk} {
+  if {[get_clocks -quiet $clock] eq ""} {
+    puts "flat: mode $mode has no clock $clock"
+    incr faults
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  puts [format "flat: mode %s clock %s period %.1f ps" $mode $clock $period]
+  if {abs($period - [dict get $expected $clock]) > 0.05} {
+    puts "flat: mode $mode needs a $clock period of [dict get $expected $clock] ps"
+    incr faults
+  }
+}
+
+# The engines' test ports are read at the loads inside each copy, so a
+# value lost on the top's buffers shows. Flops and clock gates name their
+# scan enable SE.
+set test [dict get $expected test]
+set engine_pins {}
+foreach name $engines {
+  foreach port {test_mode scan_en} {
+    set net [get_nets -quiet $name/$port]
+    if {$net eq ""} {
+      puts "flat: $name has no net $port"
+      incr faults
+      continue
+    }
+    lappend engine_pins {*}[get_pins -of_objects $net -filter "direction == input"]
+  }
+}
+set scan_enables [get_pins -hierarchical */SE]
+set checks [list "test_mode and scan_en of the engines" $engine_pins $test \
+                 "scan enable of flops and clock gates" $scan_enables $test]
+if {$mode eq "shift"} {
+  lappend checks "SRAM enable" [get_pins -hierarchical */ce_in] 0
+}
+foreach {label pins value} $checks {
+  set count 0
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] eq $value} {
+      incr count
+    }
+  }
+  puts "flat: mode $mode case $label at $value on $count of [llength $pins] pins"
+  if {[llength $pins] == 0 || $count != [llength $pins]} {
+    incr faults
+  }
+}
+
+if {$faults > 0} {
+  puts "flat: the constraints do not give mode $mode"
+  exit 1
+}
 
 # ==========================================================================
 # Parasitics
@@ -93,20 +165,57 @@ foreach name $missing {
 # Overall slack
 # ==========================================================================
 
-# Worst slack of a path list, in ps
-proc slack_of {paths} {
-  set slacks [lmap path $paths {get_property $path slack}]
-  if {[llength $slacks] == 0} {
-    return none
-  }
-  format %.1f [tcl::mathfunc::min {*}$slacks]
-}
-
 set setup_worst [sta::worst_slack -max]
 set hold_worst  [sta::worst_slack -min]
-puts [format "flat: corner %s worst setup %.1f ps, worst hold %.1f ps" $corner $setup_worst $hold_worst]
-puts [format "flat: corner %s setup tns %.1f ps, hold tns %.1f ps" $corner \
-  [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
+puts [format "flat: corner %s worst setup %.1f ps, worst hold %.1f ps, mode %s" \
+  $corner $setup_worst $hold_worst $mode]
+puts [format "flat: corner %s setup tns %.1f ps, hold tns %.1f ps, mode %s" $corner \
+  [sta::total_negative_slack -max] [sta::total_negative_slack -min] $mode]
+
+# ==========================================================================
+# Path reports
+# ==========================================================================
+
+# Worst path of a list, or an empty string
+proc worst_of {paths} {
+  set worst {}
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
+# Slack of a path in ps, or none
+proc slack_of {path} {
+  if {$path eq ""} {
+    return none
+  }
+  format %.1f [get_property $path slack]
+}
+
+# Summary line of a path, then its full report in a file of its own. The
+# file repeats the corner and mode, so that it can be read alone.
+proc report_worst {label check file path arguments} {
+  global corner mode
+  if {$path eq ""} {
+    puts "flat: $label $check none"
+  } else {
+    puts [format "flat: %s %s %s ps from %s to %s" $label $check [slack_of $path] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  set channel [open $file w]
+  puts $channel "flat: corner $corner mode $mode, $label $check"
+  close $channel
+  sta::redirect_file_append_begin $file
+  report_checks {*}$arguments -group_path_count 5 -fields {slew cap input_pins} -digits 1
+  sta::redirect_file_end
+  puts "flat: paths $file"
+}
+
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
 
 # ==========================================================================
 # Engine boundary
@@ -117,6 +226,7 @@ puts [format "flat: corner %s setup tns %.1f ps, hold tns %.1f ps" $corner \
 # inside the engine runs through it as clock. The last column takes every
 # path that ends at a register of the copy, from either level.
 set register_data [all_registers -data_pins]
+set boundary {}
 puts [format "flat: %-10s %-5s %12s %12s %12s" engine check into_ps out_of_ps inside_ps]
 foreach name $engines {
   set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
@@ -128,10 +238,30 @@ foreach name $engines {
     }
   }
   foreach {check delay} {setup max hold min} {
-    set into    [slack_of [find_timing_paths -path_delay $delay -through $inputs]]
-    set out_of  [slack_of [find_timing_paths -path_delay $delay -through $outputs]]
-    set within  [slack_of [find_timing_paths -path_delay $delay -to $inside]]
-    puts [format "flat: %-10s %-5s %12s %12s %12s" $name $check $into $out_of $within]
+    set into   [worst_of [find_timing_paths -path_delay $delay -through $inputs]]
+    set out_of [worst_of [find_timing_paths -path_delay $delay -through $outputs]]
+    set within [worst_of [find_timing_paths -path_delay $delay -to $inside]]
+    puts [format "flat: %-10s %-5s %12s %12s %12s" $name $check \
+      [slack_of $into] [slack_of $out_of] [slack_of $within]]
+    lappend boundary $name into   $check $into   [list -path_delay $delay -through $inputs]
+    lappend boundary $name out_of $check $out_of [list -path_delay $delay -through $outputs]
+  }
+}
+
+foreach {name direction check path arguments} $boundary {
+  report_worst "boundary $name $direction" $check $reports/${name}_${direction}_$check.rpt $path $arguments
+}
+
+# ==========================================================================
+# Clocks
+# ==========================================================================
+
+# Worst paths captured by each clock, ports and crossings included
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
+  foreach {check delay} {setup max hold min} {
+    set path [worst_of [find_timing_paths -path_delay $delay -to [get_clocks $clock]]]
+    report_worst "clock $clock" $check $reports/clock_${clock}_$check.rpt $path \
+      [list -path_delay $delay -to [get_clocks $clock]]
   }
 }
 
@@ -139,22 +269,18 @@ foreach name $engines {
 # Worst paths
 # ==========================================================================
 
-set delay [dict get {slow max fast min} $corner]
-foreach name $engines {
-  set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
-  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  puts "\nflat: worst paths into $name, $corner corner"
-  report_checks -path_delay $delay -through $inputs -format end -group_path_count 5
-  report_checks -path_delay $delay -through $inputs -fields {slew cap} -digits 1
-  puts "\nflat: worst paths out of $name, $corner corner"
-  report_checks -path_delay $delay -through $outputs -format end -group_path_count 5
-  report_checks -path_delay $delay -through $outputs -fields {slew cap} -digits 1
+foreach {check delay} {setup max hold min} {
+  set path [worst_of [find_timing_paths -path_delay $delay]]
+  report_worst overall $check $reports/overall_$check.rpt $path [list -path_delay $delay]
 }
 
-puts "\nflat: worst paths overall, $corner corner"
+puts "\nflat: worst paths overall, $mode mode, $corner corner"
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
-report_checks -path_delay $delay -fields {slew cap} -digits 1
+report_checks -path_delay max -fields {slew cap} -digits 1
+report_checks -path_delay min -fields {slew cap} -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+puts "flat: session complete, mode $mode, corner $corner"
