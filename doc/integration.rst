@@ -82,7 +82,131 @@ the block.
 2. Outline and placement
 ========================
 
-To be written.
+2.1 Outline
+-----------
+
+The block is a rectangle of 705.024 x 460.890 um (324,939 um2) with its
+origin at the lower left corner. The four engines fill most of it, and the
+top's own cells stand in the spine, the south band and the strips between
+the engines. The engine boxes of the post-route ECO stage's layout (run
+eco-1, ``report_slow.log``) are given in the following table, in block
+coordinates.
+
+=========== =========== ================ ================
+Instance    Orientation Lower left (um)  Upper right (um)
+=========== =========== ================ ================
+u_engine0   R0          10.368, 34.560   301.806, 244.890
+u_engine1   MY          402.624, 34.560  694.062, 244.890
+u_engine2   R0          10.368, 250.560  301.806, 460.890
+u_engine3   MY          402.624, 250.560 694.062, 460.890
+=========== =========== ================ ================
+
+The spine between the engine columns is 100.818 um wide, and the channel
+between the engine rows is 5.670 um high. The derivation of these sizes is
+given in the Altmuhl-MF design specification, section 8.2.
+
+2.2 Orientation and grid
+------------------------
+
+The block is placed in R0 only. Both streams must face the south
+neighbours, and the bit order along the south edge follows their pins, so
+a mirrored copy (MY) would reverse every bus and a flipped copy (MX) would
+put the streams on the north edge. The two blocks of the die are therefore
+two R0 copies.
+
+The origin should stand on a multiple of 0.432 um in x and 2.16 um in y.
+In x this is a whole number of sites (0.054 um) and of M5 tracks
+(0.048 um), so the south pins stay on the die's M5 tracks. In y it is a
+whole number of row pairs (0.54 um) and of M4 tracks (0.048 um), so the
+block's first row (N) lies on a die row of the same orientation and the
+west pins stay on the die's M4 tracks. The bump array of the die must also
+meet the block's feed points (section 4.1).
+
+2.3 Pins by edge
+----------------
+
+Signal pins stand on the south and west edges only. The north and east
+edges carry no signal pin. The south edge holds both streams, ``clk`` and
+``rst_n``, as section 3 gives. The west edge holds the scan and test pins
+in the south band and the APB pins beside the channel between the engine
+rows. Every pin is 0.024 x 0.192 um, M5 on the south edge at a pitch of
+0.576 um and M4 on the west edge at a pitch of 0.288 um (test pins) and
+0.096 um (APB pins). The west-edge pins are given in the following table,
+in y from south to north. The table was generated from the routed DEF of
+the post-route ECO stage by ``scripts/pin_map.py --edge west``, which
+gives the south-edge positions of section 3 unchanged on the same DEF.
+
+==== =============== ==== ===== ============== ============= =========
+Edge Port            Bits Layer First bit (um) Last bit (um) Bit order
+==== =============== ==== ===== ============== ============= =========
+west ``test_mode``   1    M4    6.348
+west ``scan_en``     1    M4    6.636
+west ``scan_in``     37   M4    6.924          17.292        ascending
+west ``scan_out``    37   M4    17.580         27.948        ascending
+west ``apb_pclk``    1    M4    243.420
+west ``apb_presetn`` 1    M4    243.516
+west ``apb_psel``    1    M4    243.612
+west ``apb_penable`` 1    M4    243.708
+west ``apb_pwrite``  1    M4    243.804
+west ``apb_paddr``   12   M4    243.900        244.956       ascending
+west ``apb_pwdata``  32   M4    245.052        248.028       ascending
+west ``apb_pstrb``   4    M4    248.124        248.412       ascending
+west ``apb_pprot``   3    M4    248.508        248.700       ascending
+west ``apb_prdata``  32   M4    248.796        251.772       ascending
+west ``apb_pready``  1    M4    251.868
+west ``apb_pslverr`` 1    M4    251.964
+==== =============== ==== ===== ============== ============= =========
+
+The supply pins are the top's M9 straps, which run the full height of the
+block (section 4.1). Every strap and rail of M1 to M8 also ends in a pin
+shape at the edges of the block, on the net that it carries.
+
+2.4 Layers
+----------
+
+The engines route signals on M2 to M6 and the top on M2 to M7, and neither
+level routes a signal on M1, M8 or M9 (wire lengths of runs so-engine-3
+and so-top-3). The use of each layer is given in the following table.
+Strap pitches are between two straps of one net. In the top the VSS
+straps stand half a pitch beside the VDD straps.
+
+===== ============================================= ============================================== ==========
+Layer Engine                                        Top                                            Abstract
+===== ============================================= ============================================== ==========
+M1    rails                                         rails                                          blocked
+M2    signals, rails                                signals, rails                                 blocked
+M3    signals                                       signals                                        blocked
+M4    signals, half of the engine pins, SRAM pins   signals, west pins                             blocked
+M5    signals, upright straps 0.120 um at 3.6 um    signals, south pins, upright straps 0.120 um   blocked
+                                                    at 11.52 um
+M6    signals, half of the engine pins, level       signals, level straps 0.288 um at 10.8 um      blocked
+      straps 0.288 um at 10.8 um (supply pins)
+M7    not used                                      signals, upright straps 0.544 um at 10.8 um    blocked
+M8    not used                                      level straps 1.6 um at 10 um                   blocked
+M9    not used                                      upright straps 1.6 um at 10 um (supply pins)   blocked
+===== ============================================= ============================================== ==========
+
+The top's abstract blocks every layer from M1 to M9 over the whole outline
+(section 1), so no wire of the die may cross the block. The die reaches
+the block through the signal pins and through the bumps over the M9
+straps.
+
+2.5 Keep-out at the edges
+-------------------------
+
+The block keeps its own margins inside the outline. The west strip
+(10.368 um), the east strip (10.962 um) and the channel hold only
+repeaters and port buffers beside the wires. The south band (34.560 um)
+holds the stream pins and their port registers. The north engines reach
+the north edge, and their cells stand 1.08 um inside it. The top's own
+rows reach the west, east and south edges.
+
+The block sets no halo of its own. Around each engine the top keeps its
+rows 2 um away in x and 1.08 um away in y (``MACRO_ROWS_HALO_X`` and
+``MACRO_ROWS_HALO_Y``), and the same halo is recommended for the die's
+rows around the block. A die row that abuts the block must have the
+orientation of the block row beside it, because the M1 and M2 rails of
+every block row end in pin shapes at the west and east edges.
 
 3. South-edge pin map
 =====================
@@ -130,17 +254,192 @@ and the check fails on it as follows::
 4. Power
 ========
 
-To be written.
+4.1 Bumps and straps
+--------------------
+
+The block has one supply, ``VDD`` at 0.70 V, and its ground ``VSS``. Both
+are fed from bumps of the die over the block. The grid runs from the M1
+and M2 rails through M5 to M7 straps to a mesh of M8 (level) and M9
+(upright) straps, 1.6 um wide at a pitch of 10 um for each net (section
+2.4). The engines' M6 straps are their supply pins, 20 per net, and the
+top's M7 straps join them from above every 10.8 um.
+
+The bumps of each net stand 50 um apart in both directions, with pads of
+16 um, and the VSS array is offset by half a pitch. Each bump feeds the M9
+strap under its pad at three points, 7 um apart. The bump centres are
+given in the following table, in block coordinates. The feed points are
+listed in ``signoff/altmuhl_mf.sources.toml``, which the floorplan
+generator writes (378 points for each net).
+
+===== ================================ ================================ =====
+Net   x (um)                           y (um)                           Bumps
+===== ================================ ================================ =====
+VDD   10 to 660, every 50 (14)         10 to 410, every 50 (9)          126
+VSS   35 to 685, every 50 (14)         35 to 435, every 50 (9)          126
+===== ================================ ================================ =====
+
+The drop figures of section 4.3 hold only for bumps at these points. A die
+whose bump array cannot meet them must give the block its own feed points
+and repeat the drop checks of both levels.
+
+4.2 Current
+-----------
+
+Power was taken at the typical corner (TT, 0.70 V, 25 C) on the testbench's
+throughput workload (32.07 us at the 1.2 GHz clock), with activity from a
+simulation without cell delays, so glitch power is left out. Each SRAM
+counts with the power of its typical view and a further 4 mW, which the
+engine's sign-off configuration adds to every macro. The power and the
+current per rail at 0.70 V are given in the following table.
+
+=========================== ========== =============== ===================================
+Part                        Power      Current a rail  Run and figure
+=========================== ========== =============== ===================================
+Engine, 18 SRAMs            132.6 mW   189.4 mA        so-engine-3, ``macro_power_mw``
+Engine, cells               19.4 mW    27.7 mA         so-engine-3, ``power/instances.tsv``
+Engine, whole               152.0 mW   217.1 mA        so-engine-3, ``power_mw``
+Top's own cells             14.0 mW    20.0 mA         so-top-3, ``power/instances.tsv``
+Block, four engines and top 621.8 mW   888.3 mA        so-top-3, ``power_mw``
+Two blocks of the die       1,243.7 mW 1,776.7 mA      twice the block
+=========================== ========== =============== ===================================
+
+A block's current is spread over 126 bumps of each net, about 7.1 mA a
+bump on average. The grid's largest current in one segment was 13 mA on
+VDD (so-top-3, ``ir/VDD.log``). Current density is not judged by sign-off.
+
+.. FIGURE-UPDATE: power and current per rail, from report.json power_mw and power/instances.tsv of runs so-engine-4 and so-top-4
+
+4.3 Static drop
+---------------
+
+The specification allows a static drop of 3% of the supply per rail, with
+4 mW a macro. Because the drops of the two levels add, the limit is split
+as 1.0% in the engine and 2.0% in the top (Altmuhl-MF design
+specification, section 9). The readings of each check are given in the
+following table. The top's own check and the sum were run with
+``make ir-spread``.
+
+======================== ====== ======================================== ================== ==================
+Check and run            Share  How it feeds and draws                   VDD                VSS
+======================== ====== ======================================== ================== ==================
+Engine, so-engine-3      1.0%   fed over its 20 M6 pins of each net,     0.72% (5.0 mV),    0.75% (5.2 mV),
+                                cells and SRAMs drawn where they stand   passed             passed
+Top, so-top-3            2.0%   fed at the bump points, each engine's    9.68% (67.7 mV),   9.21% (64.5 mV),
+                                152 mW drawn at the centres of its M6    open               open
+                                pins
+Top own, ir-spread-2     2.0%   fed at the bump points, each engine's    1.13% (7.9 mV),    1.10% (7.7 mV),
+                                pins cut into 3.6 um pieces and drawn    passed             passed
+                                along them
+Sum, ir-spread-2         3.0%   engine pins in the top (0.51% to 0.66%   at most 1.38%      at most 1.36%
+                                VDD, 0.59% to 0.61% VSS) plus the
+                                engine's own drop
+======================== ====== ======================================== ================== ==================
+
+The top's sign-off check draws a whole engine's current at 20 points, one
+in the middle of each 289 um supply pin, where the engine's cells draw it
+along the pin. Its 9.68% is the drop at those points. It is listed as a
+fault of the sign-off command in ``signoff/pending`` (section 11), and the
+project's check stands in for it. With the current drawn along the pins,
+the worst drop of the top lies at the clock buffers of the spine.
+
+.. FIGURE-UPDATE: static drop per level, from the ir items of so-engine-4 and so-top-4 and from make ir-spread on the layouts after the post-route ECO
 
 5. Clocks
 =========
 
-To be written.
+The block has two clock ports, which are given in the following table.
+The core clock is half the DDR5-4800 channel clock, so jobs arrive from the
+DMA without a crossing. The APB clock is asynchronous to it, and the block
+crosses between them itself.
+
+============ ============ ============================ =========== ===========
+Port         SDC clock    Pin                          ``func``    ``shift``
+============ ============ ============================ =========== ===========
+``clk``      ``core_clk`` south edge, x = 351.948 um   833.3 ps    10.0 ns
+``apb_pclk`` ``apb_clk``  west edge, y = 243.420 um    5.0 ns      10.0 ns
+============ ============ ============================ =========== ===========
+
+The block was timed with an uncertainty of 25 ps for setup and 8 ps for
+hold on both clocks, and 5% on-chip variation. The die's clock jitter
+belongs in its own constraints.
+
+Each clock pin drives a tree inside the block. The port budgets of section
+8 count from the mean arrival of the clock at the block's registers, not
+from the pin. The die must therefore clock the neighbours' registers about
+one insertion delay after it clocks the block's pin. The mean arrival at
+the top's registers and the skew of the port registers about that mean are
+given in the following table, in ps, at the three corners of sign-off run
+so-top-3. The skew is the largest distance of a port register's clock
+from the mean. Its limit is 5% of the period.
+
+=========== ================ ========== ========== ========== ===========================
+Clock       Figure           SS         TT         FF         Limit
+=========== ================ ========== ========== ========== ===========================
+core_clk    mean arrival     412.8      308.2      247.2
+core_clk    port skew        8.0        5.9        6.1        41.7 (1,031 port registers)
+apb_clk     mean arrival     362.3      269.1      214.3
+apb_clk     port skew        19.5       12.9       10.8       250 (1,091 port registers)
+=========== ================ ========== ========== ========== ===========================
+
+The arrivals are the same in the ``shift`` mode, where the port skew of
+``core_clk`` is at most 8.4 ps. The worst clock slew at a register is
+32.3 ps at the typical corner, against 60 ps. The engines' own trees are
+inside their timing views. Each engine's clock pin is reached about 205 ps
+after ``clk`` at the slow corner, and the engine's tree adds 202 to 278 ps
+to its registers (run eco-1, slow-corner report of the top).
+
+.. FIGURE-UPDATE: mean arrival and port skew, from report.json clock_arrival_* figures and the clocks check's port_skew items of so-top-4
+
+Both clocks must run while their resets are asserted, because every
+functional flop has a synchronous reset (section 6). The block gates its
+own clocks, and in test mode every clock gate passes the clock.
 
 6. Resets
 =========
 
-To be written.
+Each clock domain has its own reset pin, active low and asynchronous to
+its clock. Each pin enters a two-stage synchronizer on its own clock, and
+a register after it drives the domain, so both assertion and release take
+effect some cycles after the pin changes. No ASAP7 scan flop has an
+asynchronous reset, so the clock must run while the reset is low. The
+resets are given in the following table, and the Altmuhl-MF interface
+specification, section 6, gives their effect at the ports.
+
+=============== ========== ============================================ ===============================================
+Pin             Domain     While low                                    After release
+=============== ========== ============================================ ===============================================
+``rst_n``       core       Every job is aborted, buffered beats and     The engines clear their head tables (256
+                           records are dropped. ``s_axis_tready``,      cycles), then every context takes its
+                           ``s_axis_ctx_ready`` and ``m_axis_tvalid``   configuration again. The stream opens when
+                           are low. The APB registers keep their        ``s_axis_tready`` and the ``s_axis_ctx_ready``
+                           values.                                      bits rise.
+``apb_presetn`` APB        Every register returns to its reset value,   An access in the first cycle after release
+                           and ``apb_pready`` is low. The stream stays  completes. The reset values apply from each
+                           open and no beat or record is lost.          context's next job.
+=============== ========== ============================================ ===============================================
+
+The resets need no order. Either can be asserted alone, in mid-traffic, and
+they can be released in either order. A configuration write while the core
+is in reset completes at once and is sent when the core is up. At power-up
+both resets should be held low with both clocks running. The testbenches
+hold ``rst_n`` for 16 core cycles and ``apb_presetn`` for 8 APB cycles, and
+shorter pulses have not been simulated. The input DMA must wait for
+``s_axis_tready`` and the ``s_axis_ctx_ready`` bits after a core reset and
+not count cycles, because the head clearing and the configuration crossing
+set the time.
+
+The control fields of the egress port registers (``m_axis_tlast``,
+``m_axis_tdest``) are reset, and the four-state reset run finds no unknown
+value on them from the sixth core cycle after power-up (``make xcheck``).
+The record data ``m_axis_tdata`` is not reset and is valid only with
+``m_axis_tvalid``, as AXI4-Stream requires.
+
+Neither pin has an input delay. Each is bounded from the pin to its
+synchronizer by one period of its clock (833.3 ps and 5.0 ns), without
+hold, and ``rst_n`` met that bound by 601.4 ps at the slow corner (run
+so-top-3). In test mode (``test_mode`` at 1) each pin bypasses its
+synchronizer and drives its domain directly, so a tester controls both
+resets from the pins.
 
 7. Constraints
 ==============
@@ -213,7 +512,70 @@ flops in ``func`` (42) and the reset synchronizers' data pins in ``shift``
 8. Port timing
 ==============
 
-To be written.
+8.1 Budgets
+-----------
+
+Every port delay counts from the mean arrival of its clock at the block's
+registers (section 5), and the hand-off constraints name one register for
+it (section 7). The budgets are given in the following table. Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, which is
+what the block was timed and signed off with. A larger load must be
+checked against the output slew, which is 283.6 ps at
+``m_axis_tdata[208]`` at the slow corner with 4 fF, against a limit of
+320 ps (run so-top-3).
+
+=============== ================================================ ========= ============= =============
+Group           Ports                                            Clock     Input delay   Output delay
+=============== ================================================ ========= ============= =============
+Stream inputs   ``s_axis_tdata``, ``s_axis_tkeep``,              core_clk  330 ps, 0
+                ``s_axis_tlast``, ``s_axis_tdest``,
+                ``s_axis_tvalid``, ``m_axis_tready``
+Stream outputs  ``s_axis_tready``, ``s_axis_ctx_ready``,         core_clk                375 ps, 0
+                ``m_axis_tdata``, ``m_axis_tlast``,
+                ``m_axis_tdest``, ``m_axis_tvalid``
+APB inputs      ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   apb_clk   2.5 ns, 0
+                ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``,
+                ``apb_pprot``
+APB outputs     ``apb_prdata``, ``apb_pready``, ``apb_pslverr``  apb_clk                 2.5 ns, 0
+Test inputs     ``test_mode``, ``scan_en``, ``scan_in``          see below 30% of the
+                                                                           period, 0
+Scan outputs    ``scan_out``                                     see below               30% of the
+                                                                                         period, 0
+=============== ================================================ ========= ============= =============
+
+Each delay is given as its maximum and its minimum. An input budget is the
+time that the neighbour and the wire may take after the clock edge, so the
+stream inputs must be valid at the pins 330 ps after it at the latest. An
+output budget is the time left to the neighbour before the next edge, so
+the stream outputs are valid at the pins 458.3 ps (833.3 less 375) after
+the edge. A minimum of 0 assumes, on both sides, that data launched by an
+edge do not reach a pin before that edge reaches the registers.
+
+The test ports take 30% of the period of the mode, which is 3.0 ns at the
+shift period of 10 ns. ``scan_in[0]`` to ``scan_in[35]`` and the matching
+``scan_out`` bits count from ``core_clk``, bit 36 from ``apb_clk``, and
+``test_mode`` and ``scan_en`` from both. In the ``func`` mode
+``test_mode`` and ``scan_en`` are held at 0 and the scan data ports are not
+timed. The reset pins are described in section 6.
+
+8.2 Slack at the ports
+----------------------
+
+The worst slack of the endpoints whose worst path starts or ends at a port
+of each group, in the ``func`` mode of run so-top-3, is given in the
+following table, in ps. A dash marks a group none of whose endpoints has
+its worst path through a port.
+
+====================== ============ ============ ============ =========== =========== ===========
+Ports                  Setup SS     Setup TT     Setup FF     Hold SS     Hold TT     Hold FF
+====================== ============ ============ ============ =========== =========== ===========
+Stream inputs          78.7         200.8        253.6        50.4        34.0        19.2
+Stream outputs         150.4        244.6        296.0        128.2       83.1        57.8
+APB inputs             907.5        1,392.0      1,655.8      -           -           -
+APB outputs            1,814.6      2,033.8      2,150.0      409.5       286.6       207.7
+====================== ============ ============ ============ =========== =========== ===========
+
+.. FIGURE-UPDATE: port slack per group, from the slack rows of timing/func/{SS,TT,FF}/sta.tsv of so-top-4
 
 9. Timing views against the routed database
 ===========================================
@@ -258,9 +620,100 @@ must not derate its check arcs again.
 10. Test
 ========
 
-To be written.
+The block has full scan with 37 chains, stitched by location after
+placement. Each chain lies in one clock domain and needs no lockup latch.
+The test pins stand on the west edge (section 2.3). The two modes are given
+in the following table.
+
+======== ============= =========== ===================================================
+Mode     ``test_mode`` ``scan_en`` Effect
+======== ============= =========== ===================================================
+func     0             0           functional operation
+shift    1             1           every flop loads its scan input, clock gates pass
+                                   the clock, SRAM enables are off, reset pins bypass
+                                   their synchronizers
+======== ============= =========== ===================================================
+
+Both clocks shift at 100 MHz (10 ns). Chains 0 to 35 shift on ``clk`` and
+chain 36 on ``apb_pclk``. The kit's scan flop has only an inverted output,
+so a chain whose count of inverting cells is odd returns each bit
+inverted. The chains are given in the following table, traced from the
+route stage's netlists of both levels (``make scan``). Chain ``8k + i`` of
+the block is chain ``i`` of ``u_engine<k>``, so the engine rows stand for
+all four copies.
+
+============================= ========= ========= ========== ==========
+Chains                        Where     Clock     Flops      Inverted
+============================= ========= ========= ========== ==========
+8k, 8k + 2, 8k + 5            engine    clk       2,336      no
+8k + 1, 3, 4, 6 and 7         engine    clk       2,337      yes
+32 to 35                      top       clk       1,715      yes
+36                            top       apb_pclk  2,463      yes
+============================= ========= ========= ========== ==========
+
+The chains hold 84,095 scan flops, and none lies outside a chain. The
+longest chain takes 2,463 shift cycles, 24.6 us at 10 ns. The post-route
+ECO adds and resizes buffers only (run eco-1), so the lengths stand for
+its layouts. The scan shift simulation of every chain passed on these
+netlists, with every functional input, the resets included, held unknown
+(Altmuhl-MF project checks, section 5).
+
+The ``shift`` mode was signed off with 5,901.6 ps of setup slack at the
+slow corner and 12.5 ps of hold slack at the fast corner (run so-top-3).
+Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the
+constraints and has not been timed. The SRAMs are not tested by scan,
+because their enables are off in test mode, and the block has no memory
+test logic.
 
 11. Not signed off
 ==================
 
-To be written.
+The engine is signed off on its route stage's layout (run so-engine-3,
+SIGNOFF PASS). The top's whole run on its route stage's layout (run
+so-top-3) gave SIGNOFF OPEN. It passed 27 checks, timing in every mode and
+corner among them, and failed two checks that ``signoff/pending`` lists as
+faults of the sign-off command. The block is therefore not signed off.
+The open items are given in the following table.
+
+======================== ============================== ==================================================
+Item                     Figure                         Reason, and what stands in
+======================== ============================== ==================================================
+Top static drop          9.68% VDD, 9.21% VSS, against  The command draws each engine's current at the
+                         2.0% (so-top-3)                centres of its supply pins (section 4.3). The
+                                                        project's check reads 1.13% and 1.10% (run
+                                                        ir-spread-2).
+Top LVS, wells           6,036 n-wells of ``u_engine3`` ``u_engine1`` is the same layout under the same
+                         without a tap (so-top-3)       transform and passes, and so does the engine's
+                                                        own LVS. The project's well check
+                                                        (``make well-taps``) finds every n-well of the
+                                                        four copies and of the top on a tap.
+Layouts after the ECO    not yet judged                 The post-route ECO (run eco-1) added hold
+                                                        buffers at both levels. Its layouts are being
+                                                        signed off as so-engine-4 and so-top-4, and
+                                                        flat timing is to be repeated on them.
+======================== ============================== ==================================================
+
+.. FIGURE-UPDATE: verdicts and open items, from report.json of so-engine-4 and so-top-4 and from signoff/pending
+
+Some checks ran in part, or not at all, on both levels:
+
+- DRC ran on drawn samples of windows, at most 1,336 of the top's 3,337
+  windows in two draws, and at most 264 of the engine's 660 in two draws.
+- LVS traced the metal and vias of the GDS to the cells' pins, because the
+  kit has no LVS deck, so no device was extracted. The SRAMs are black
+  boxes taken as their LEF pins.
+- The kit has no antenna rules, and current density was not judged.
+- Flat timing across both levels (run flat-2, +32.0 ps of setup and
+  +9.0 ps of hold) covered the ``func`` mode on the route stage's layouts.
+- Scan capture was not timed, no test patterns were generated, and the
+  SRAMs have no memory test (section 10).
+- Power leaves out glitches (section 4.2).
+
+The SRAM has a typical view only, and the following figures rest on it and
+are estimates:
+
+- every timing path that touches an SRAM, which the engine's constraints
+  derate by 10% both ways, and with them the engine's timing views, the
+  top's timing that reads those views, and flat timing;
+- the power and current of section 4.2;
+- the static drop of both levels in section 4.3.
