@@ -186,6 +186,8 @@ ci:
 	$(MAKE) ci-equiv
 	$(MAKE) ci-floorplan
 	$(MAKE) checks
+	$(MAKE) handoff
+	$(MAKE) handoff-pins-swapped
 
 # Every tool that the run calls must be on the machine
 ci-tools:
