@@ -14,9 +14,9 @@ timed and checked inside the top without this repository's flow.
 
 ``make handoff`` builds the set in ``build/handoff`` from the results of the
 last layout stage, which is the ECO stage (``HANDOFF_STAGE``, default
-``eco``). The figures in this draft come from the routed databases of the
-route stage (``make handoff HANDOFF_STAGE=route``), made before the ECO stage
-existed, and are to be repeated on the ECO stage's databases.
+``eco``). The hand-off figures below come from ``make handoff`` on the ECO
+stage's databases (run eco-1) at commit ``7793c24``; the set took 93 s on
+3 threads.
 
 1. Views
 ========
@@ -67,10 +67,10 @@ model holds only the tree's own latency, in its clock tree path arcs.
 
 The engine's views come from the engine's own view script, run again on the
 hand-off stage's database. The top's view sessions read these engine views,
-so both levels of the set come from the same databases. The route stage
-writes no fast-corner SPEF of the engine, and that file is then the view
-session's own extraction with the kit's rules, as the flow extracts the
-slow one.
+so both levels of the set come from the same databases. The kit's
+extraction rules hold one set of values for every corner, so the slow and
+fast SPEF of a level are the same file (the routing stage, which writes no
+fast SPEF of the engine, takes the view session's own extraction).
 
 The top's SPEF holds the top's nets only. Flat timing of the block reads the
 engine SPEF once for each instance (``read_spef -path u_engine0`` to
@@ -216,8 +216,8 @@ to east, each in ascending bit order with its sideband alongside, and
 ``clk`` and ``rst_n`` between them (plan, section 6). The pins are M5 shapes
 of 0.024 x 0.192 um on a pitch of 0.576 um. ``south_pins.txt`` lists every
 south pin with its x position, generated from the routed DEF by
-``scripts/pin_order.py``. The spans of the ports on the route stage's layout
-are given in the following table. Each x position is the pin's centre.
+``scripts/pin_order.py``. The spans of the ports on the ECO stage's layout,
+which are those of the routing stage, are given in the following table. Each x position is the pin's centre.
 
 ==================== ===== ============ ============
 Port                 Bits  West x (um)  East x (um)
@@ -243,7 +243,7 @@ which fails on a stream port found off the south edge or another port on
 it, on a stream pin east of a pin of a later group (ingress, then ``clk``
 and ``rst_n``, then egress), on a bus split into two runs or out of
 ascending order, and on a data bus that is not at one end of its stream's
-pins. The check passed on the route stage's DEF (576 pins).
+pins. The check passed on the ECO stage's DEF (576 pins).
 ``make handoff-pins-swapped`` exchanges the positions of
 ``s_axis_tdata[3]`` and ``s_axis_tdata[4]`` in a scratch copy of the DEF,
 and the check fails on it as follows::
@@ -593,8 +593,9 @@ stream inputs of each level and clock to output at three stream outputs
 clock and data slew of 0. The database's setup is the period less the
 slack less the arrival at the port, and its hold is the arrival at the port
 less the slack. The differences, view less database in ps, are given in the
-following table. Every arc of each level and corner is listed in
-``build/handoff/arcs.txt``.
+following table, for the ECO stage's databases (the engine's arcs are
+those of the routing stage too, to 0.1 ps). Every arc of each level and
+corner is listed in ``build/handoff/arcs.txt``.
 
 =========== ======= ================ ====================== ======================
 Level       Corner  Setup and hold   Clock to output, late  Clock to output, early
@@ -602,9 +603,9 @@ Level       Corner  Setup and hold   Clock to output, late  Clock to output, ear
 mf_engine   slow    0.0              -20.7 to -25.8         +15.8 to +17.9
 mf_engine   typical 0.0              -15.1 to -18.9         +11.7 to +13.1
 mf_engine   fast    0.0              -12.0 to -15.1         +9.5 to +10.6
-altmuhl_mf  slow    0.0              -29.6 to -33.9         +26.6 to +30.5
-altmuhl_mf  typical 0.0              -21.0 to -23.8         +19.3 to +21.9
-altmuhl_mf  fast    0.0              -16.5 to -18.7         +15.0 to +17.0
+altmuhl_mf  slow    0.0              -30.6 to -35.5         +27.8 to +32.7
+altmuhl_mf  typical 0.0              -21.7 to -24.9         +20.2 to +23.8
+altmuhl_mf  fast    0.0              -16.9 to -19.5         +15.6 to +18.3
 =========== ======= ================ ====================== ======================
 
 The setup and hold arcs equal the database to 0.05 ps. The database's late
@@ -638,7 +639,7 @@ Both clocks shift at 100 MHz (10 ns). Chains 0 to 35 shift on ``clk`` and
 chain 36 on ``apb_pclk``. The kit's scan flop has only an inverted output,
 so a chain whose count of inverting cells is odd returns each bit
 inverted. The chains are given in the following table, traced from the
-route stage's netlists of both levels (``make scan``). Chain ``8k + i`` of
+ECO stage's netlists of both levels (``make scan``). Chain ``8k + i`` of
 the block is chain ``i`` of ``u_engine<k>``, so the engine rows stand for
 all four copies.
 
@@ -652,10 +653,8 @@ Chains                        Where     Clock     Flops      Inverted
 ============================= ========= ========= ========== ==========
 
 The chains hold 84,095 scan flops, and none lies outside a chain. The
-longest chain takes 2,463 shift cycles, 24.6 us at 10 ns. The post-route
-ECO adds and resizes buffers only (run eco-1), so the lengths stand for
-its layouts. The scan shift simulation of every chain passed on these
-netlists, with every functional input, the resets included, held unknown
+longest chain takes 2,463 shift cycles, 24.6 us at 10 ns. The scan shift
+simulation of every chain passed on these netlists, with every functional input, the resets included, held unknown
 (Altmuhl-MF project checks, section 5).
 
 The ``shift`` mode was signed off with 5,901.6 ps of setup slack at the
