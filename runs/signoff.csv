@@ -18,15 +18,15 @@ altmuhl_mf,wire_length_um,622901
 mf_engine,bench_cycles_per_step,5.28
 mf_engine,bench_short_job_latency,18
 mf_engine,bench_steps_per_kcycle,652
-mf_engine,cell_area_um2,13263
+mf_engine,cell_area_um2,13495.3
 mf_engine,core_area_um2,60219
 mf_engine,die_area_um2,61298.2
 mf_engine,excepted_endpoints,8
 mf_engine,exceptions,5
-mf_engine,hold_slack_ns,0.006252
+mf_engine,hold_slack_ns,0.011878
 mf_engine,period_ns,0.8333
-mf_engine,power_mw,151.951
-mf_engine,setup_slack_ns,0.028891
+mf_engine,power_mw,151.976
+mf_engine,setup_slack_ns,0.030499
 mf_engine,synth_cells,67634
 mf_engine,timed_endpoints,80674
-mf_engine,wire_length_um,895069
+mf_engine,wire_length_um,896902
