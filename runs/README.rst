@@ -39,7 +39,7 @@ so-top-3       altmuhl_mf sign-off     +77.2    0       +12.5   -          0    
 ir-spread-2    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-2.rst``, bumps
 ci-4           both       CI           -        -       -       -          -      -             clean clone, 35 minutes
 so-top-drc2    altmuhl_mf DRC          -        -       -       -          -      -             second draw of windows, passed
-eco-1          mf_engine  ECO          +26.9    0       +12.4   -          0      39,019 cells  ``eco-1.rst``, 3,003 hold buffers
+eco-1          mf_engine  ECO          +26.9    0       +12.4   -          0      39,019 design ``eco-1.rst``, 3,003 hold buffers
 eco-1          altmuhl_mf ECO          +70.6    0       +18.8   -          0      6,712 cells   ``eco-1.rst``, 1,754 hold buffers
 so-engine-4    mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-4.rst``, PASS
 flat-3         both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-3.rst``, func and shift
