@@ -147,12 +147,41 @@ if {[info exists ::env(IR_FEEDS)]} {
     foreach bpin [$bterm getBPins] {
       odb::dbBPin_destroy $bpin
     }
+    # The net's straps on each layer, which every feed point must touch
+    set net [$block findNet $name]
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne "NULL"} {
+          dict lappend straps [[$box getTechLayer] getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
     foreach point $::feed_points($name) {
       lassign $point layer_name x y
       set layer [$tech findLayer $layer_name]
-      set bpin [odb::dbBPin_create $bterm]
+      if {$layer eq "NULL"} {
+        puts "ir_spread: error feed point $point of $name names no layer of the technology"
+        exit 1
+      }
       set cx [expr {round($x * $units)}]
       set cy [expr {round($y * $units)}]
+      set touched 0
+      if {[dict exists $straps $layer_name]} {
+        foreach box [dict get $straps $layer_name] {
+          lassign $box x0 y0 x1 y1
+          if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+            set touched 1
+            break
+          }
+        }
+      }
+      if {!$touched} {
+        puts "ir_spread: error feed point $point of $name lies on no $layer_name strap of $name"
+        exit 1
+      }
+      set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $layer [expr {$cx - $half}] [expr {$cy - $half}] \
         [expr {$cx + $half}] [expr {$cy + $half}]
       $bpin setPlacementStatus FIRM
