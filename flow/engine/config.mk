@@ -45,6 +45,11 @@ export FOOTPRINT_TCL        = $(ENGINE_FLOORPLAN_DIR)/mf_engine_floorplan.tcl
 export ENGINE_REGIONS_TCL   = $(ENGINE_FLOORPLAN_DIR)/mf_engine_regions.tcl
 export POST_FLOORPLAN_TCL   = $(ENGINE_HOOKS)/floorplan_hook.tcl
 export TAPCELL_TCL          = $(ENGINE_HOOKS)/tapcell.tcl
+
+# The taps are the regular-threshold cell, as at the top. With the flow's
+# default, the first threshold's tap, the top's sign-off found no tap in
+# 1,509 of each copy's n-wells (runs wells-1 and wells-2).
+export TAP_CELL_NAME        = TAPCELL_ASAP7_75t_R
 export PDN_TCL              = $(ENGINE_HOOKS)/pdn.tcl
 export SCAN_SWAP_TCL        = $(ENGINE_COMMON_DIR)/scan_swap.tcl
 export SCAN_STITCH_TCL      = $(ENGINE_COMMON_DIR)/scan_stitch.tcl
