@@ -2,19 +2,19 @@ name,figure,value
 altmuhl_mf,bench_cycles_per_step,5.28
 altmuhl_mf,bench_short_job_latency,18
 altmuhl_mf,bench_steps_per_kcycle,652
-altmuhl_mf,cell_area_um2,6132.79
+altmuhl_mf,cell_area_um2,6303.15
 altmuhl_mf,core_area_um2,324939
 altmuhl_mf,die_area_um2,324939
 altmuhl_mf,excepted_endpoints,2380
 altmuhl_mf,exceptions,14
-altmuhl_mf,hold_slack_ns,0.012511
+altmuhl_mf,hold_slack_ns,0.017806
 altmuhl_mf,max_delays_ns,15.8333
 altmuhl_mf,period_ns,0.8333
-altmuhl_mf,power_mw,621.834
-altmuhl_mf,setup_slack_ns,0.077241
+altmuhl_mf,power_mw,622.013
+altmuhl_mf,setup_slack_ns,0.060587
 altmuhl_mf,synth_cells,30102
 altmuhl_mf,timed_endpoints,40844
-altmuhl_mf,wire_length_um,622901
+altmuhl_mf,wire_length_um,624579
 mf_engine,bench_cycles_per_step,5.28
 mf_engine,bench_short_job_latency,18
 mf_engine,bench_steps_per_kcycle,652
