@@ -75,3 +75,8 @@ GDS. The project's check ``scripts/well_taps.py`` finds every one of the
 therefore does not follow the layout, and it stands in
 ``signoff/pending`` as a row of the command's, with that check in its
 place.
+
+Correction (runs wells-1 and wells-2): the wells item's 6,036 n-wells are
+1,509 in each of the four engine copies, not in ``u_engine3`` alone; the
+five points printed are only the head of the item's list. The miss follows
+the engine's low-threshold tap cell.

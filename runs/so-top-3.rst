@@ -68,3 +68,8 @@ the same draw as in so-top-2. A second draw of 668 windows on the same
 layout (run so-top-drc2, ``--seed 2``) passed too, so at most 1,336 of the
 windows have been checked. Paths that touch the SRAMs rest on their
 typical views only.
+
+Correction (runs wells-1 and wells-2): the wells item's 6,036 n-wells are
+1,509 in each of the four engine copies, not in ``u_engine3`` alone; the
+five points printed are only the head of the item's list. The miss follows
+the engine's low-threshold tap cell.

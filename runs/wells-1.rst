@@ -94,13 +94,13 @@ that passes the item in the engine's own run.
 The miss therefore follows the engine as a hardened block in the top's
 check, wherever and however it is placed, and nothing that the top builds
 (the merge, its rows, fill, taps, shapes near the centre line or the
-north-east corner) changes it. The row stays in ``signoff/pending`` as a
-fault of the command, with this run named in it. One property of the
-engine remains untested: its taps are the LVT tap, ``TAPCELL_ASAP7_75t_L``
+north-east corner) changes it. One property of the engine remained
+untested, and run wells-2 found the cause there: its taps are the LVT tap, ``TAPCELL_ASAP7_75t_L``
 (the flow's default for the engine's first threshold), while the top uses
 ``TAPCELL_ASAP7_75t_R``. A variant with the engine's taps renamed in the
-merged GDS failed gds/cells (``mf_engine is not drawn as in its library``),
-so that case needs a rebuilt engine.
+merged GDS failed gds/cells (``mf_engine is not drawn as in its library``);
+run wells-2 changed the taps in both GDS files alike, and every LVS item
+passed.
 
 4. Not checked
 ==============
