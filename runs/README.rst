@@ -43,6 +43,10 @@ eco-1          mf_engine  ECO          +26.9    0       +12.4   -          0    
 eco-1          altmuhl_mf ECO          +70.6    0       +18.8   -          0      6,712 cells   ``eco-1.rst``, 1,754 hold buffers
 so-engine-4    mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-4.rst``, PASS
 flat-3         both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-3.rst``, func and shift
+so-top-4       altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-4.rst``, OPEN
+ir-spread-3    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, bad feed
+wells-1        altmuhl_mf LVS          -        -       -       -          -      -             ``wells-1.rst``, 1,509 a copy
+wells-2        altmuhl_mf LVS          -        -       -       -          -      -             ``wells-2.rst``, passed
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
