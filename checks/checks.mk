@@ -82,7 +82,7 @@ ir-spread:
 # Well taps
 # ==========================================================================
 
-# Stands in for the sign-off wells item at the top (signoff/pending)
+# Every n-well of the merged top on a tap, beside the sign-off wells item
 WELL_GDS ?= $(BUILD)/altmuhl_mf/eco/altmuhl_mf.gds
 
 well-taps: gds-top
