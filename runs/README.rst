@@ -47,6 +47,8 @@ so-top-4       altmuhl_mf sign-off     +60.6    0       +17.8   -          0    
 ir-spread-3    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, bad feed
 wells-1        altmuhl_mf LVS          -        -       -       -          -      -             ``wells-1.rst``, 1,509 a copy
 wells-2        altmuhl_mf LVS          -        -       -       -          -      -             ``wells-2.rst``, passed
+so-top-lvs5    altmuhl_mf LVS          -        -       -       -          -      -             regular-threshold taps, passed
+so-engine-5    mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-5.rst``, PASS
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
