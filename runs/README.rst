@@ -49,6 +49,7 @@ wells-1        altmuhl_mf LVS          -        -       -       -          -    
 wells-2        altmuhl_mf LVS          -        -       -       -          -      -             ``wells-2.rst``, passed
 so-top-lvs5    altmuhl_mf LVS          -        -       -       -          -      -             regular-threshold taps, passed
 so-engine-5    mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-5.rst``, PASS
+ci-5           both       CI           -        -       -       -          -      -             clean clone, 41 minutes
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -75,3 +76,11 @@ top's drop fed at the bumps. It passed in 35 minutes, beside a DRC run. Run
 so-top-drc2 is a second draw of the top's DRC windows on the layout of
 so-top-3 (``--only drc --seed 2``). It passed on another 668 of the 3,337
 windows, which may overlap the first draw, and took 95 minutes on 6 cores.
+
+Run ci-5 is the CI target on commit ``4160675`` in a clean clone, on 4
+cores beside a whole sign-off run: both levels through the ECO stage, the
+flow check (engine setup +24.3 ps, hold +28.6 ps at the slow corner; top
++70.6 ps and +18.8 ps), the project's checks with flat timing in both modes
+(the figures of flat-3 again, from an empty build folder), the well check,
+``make handoff`` and the pin order check on a swapped pin. It passed in 41
+minutes.
