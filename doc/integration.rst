@@ -165,8 +165,8 @@ shape at the edges of the block, on the net that it carries.
 ----------
 
 The engines route signals on M2 to M6 and the top on M2 to M7, and neither
-level routes a signal on M1, M8 or M9 (wire lengths of runs so-engine-3
-and so-top-3). The use of each layer is given in the following table.
+level routes a signal on M1, M8 or M9 (wire lengths of runs so-engine-5
+and so-top-5). The use of each layer is given in the following table.
 Strap pitches are between two straps of one net. In the top the VSS
 straps stand half a pitch beside the VDD straps.
 
@@ -295,19 +295,16 @@ current per rail at 0.70 V are given in the following table.
 =========================== ========== =============== ===================================
 Part                        Power      Current a rail  Run and figure
 =========================== ========== =============== ===================================
-Engine, 18 SRAMs            132.6 mW   189.4 mA        so-engine-3, ``macro_power_mw``
-Engine, cells               19.4 mW    27.7 mA         so-engine-3, ``power/instances.tsv``
-Engine, whole               152.0 mW   217.1 mA        so-engine-3, ``power_mw``
-Top's own cells             14.0 mW    20.0 mA         so-top-3, ``power/instances.tsv``
-Block, four engines and top 621.8 mW   888.3 mA        so-top-3, ``power_mw``
-Two blocks of the die       1,243.7 mW 1,776.7 mA      twice the block
+Engine, 18 SRAMs            132.6 mW   189.4 mA        so-engine-5, ``macro_power_mw``
+Engine, cells               19.4 mW    27.7 mA         so-engine-5, the rest of ``power_mw``
+Engine, whole               152.0 mW   217.1 mA        so-engine-5, ``power_mw``
+Top's own cells             14.1 mW    20.2 mA         so-top-5, the rest of ``power_mw``
+Block, four engines and top 622.0 mW   888.6 mA        so-top-5, ``power_mw``
+Two blocks of the die       1,244.0 mW 1,777.2 mA      twice the block
 =========================== ========== =============== ===================================
 
 A block's current is spread over 126 bumps of each net, about 7.1 mA a
-bump on average. The grid's largest current in one segment was 13 mA on
-VDD (so-top-3, ``ir/VDD.log``). Current density is not judged by sign-off.
-
-.. FIGURE-UPDATE: power and current per rail, from report.json power_mw and power/instances.tsv of runs so-engine-4 and so-top-4
+bump on average. Current density is not judged by sign-off.
 
 4.3 Static drop
 ---------------
@@ -322,15 +319,15 @@ following table. The top's own check and the sum were run with
 ======================== ====== ======================================== ================== ==================
 Check and run            Share  How it feeds and draws                   VDD                VSS
 ======================== ====== ======================================== ================== ==================
-Engine, so-engine-3      1.0%   fed over its 20 M6 pins of each net,     0.72% (5.0 mV),    0.75% (5.2 mV),
+Engine, so-engine-5      1.0%   fed over its 20 M6 pins of each net,     0.72% (5.0 mV),    0.75% (5.2 mV),
                                 cells and SRAMs drawn where they stand   passed             passed
-Top, so-top-3            2.0%   fed at the bump points, each engine's    9.68% (67.7 mV),   9.21% (64.5 mV),
+Top, so-top-5            2.0%   fed at the bump points, each engine's    9.68% (67.7 mV),   9.21% (64.5 mV),
                                 152 mW drawn at the centres of its M6    open               open
                                 pins
-Top own, ir-spread-2     2.0%   fed at the bump points, each engine's    1.13% (7.9 mV),    1.10% (7.7 mV),
+Top own, ir-spread-4     2.0%   fed at the bump points, each engine's    0.95% (6.7 mV),    0.93% (6.5 mV),
                                 pins cut into 3.6 um pieces and drawn    passed             passed
                                 along them
-Sum, ir-spread-2         3.0%   engine pins in the top (0.51% to 0.66%   at most 1.38%      at most 1.36%
+Sum, ir-spread-4         3.0%   engine pins in the top (0.51% to 0.66%   at most 1.37%      at most 1.36%
                                 VDD, 0.59% to 0.61% VSS) plus the
                                 engine's own drop
 ======================== ====== ======================================== ================== ==================
@@ -341,8 +338,6 @@ along the pin. Its 9.68% is the drop at those points. It is listed as a
 fault of the sign-off command in ``signoff/pending`` (section 11), and the
 project's check stands in for it. With the current drawn along the pins,
 the worst drop of the top lies at the clock buffers of the spine.
-
-.. FIGURE-UPDATE: static drop per level, from the ir items of so-engine-4 and so-top-4 and from make ir-spread on the layouts after the post-route ECO
 
 5. Clocks
 =========
@@ -369,26 +364,24 @@ from the pin. The die must therefore clock the neighbours' registers about
 one insertion delay after it clocks the block's pin. The mean arrival at
 the top's registers and the skew of the port registers about that mean are
 given in the following table, in ps, at the three corners of sign-off run
-so-top-3. The skew is the largest distance of a port register's clock
+so-top-5. The skew is the largest distance of a port register's clock
 from the mean. Its limit is 5% of the period.
 
 =========== ================ ========== ========== ========== ===========================
 Clock       Figure           SS         TT         FF         Limit
 =========== ================ ========== ========== ========== ===========================
-core_clk    mean arrival     412.8      308.2      247.2
-core_clk    port skew        8.0        5.9        6.1        41.7 (1,031 port registers)
-apb_clk     mean arrival     362.3      269.1      214.3
-apb_clk     port skew        19.5       12.9       10.8       250 (1,091 port registers)
+core_clk    mean arrival     435.6      323.2      257.1
+core_clk    port skew        13.2       10.3       8.5        41.7 (1,031 port registers)
+apb_clk     mean arrival     353.1      261.9      208.1
+apb_clk     port skew        23.4       16.6       12.7       250 (1,091 port registers)
 =========== ================ ========== ========== ========== ===========================
 
-The arrivals are the same in the ``shift`` mode, where the port skew of
-``core_clk`` is at most 8.4 ps. The worst clock slew at a register is
-32.3 ps at the typical corner, against 60 ps. The engines' own trees are
-inside their timing views. Each engine's clock pin is reached about 205 ps
-after ``clk`` at the slow corner, and the engine's tree adds 202 to 278 ps
-to its registers (run eco-1, slow-corner report of the top).
-
-.. FIGURE-UPDATE: mean arrival and port skew, from report.json clock_arrival_* figures and the clocks check's port_skew items of so-top-4
+The arrivals and skews are the same in the ``shift`` mode. The worst clock
+slew at a register is 30.7 ps at the typical corner, against 60 ps. The
+engines' own trees are inside their timing views. Each engine's clock pin
+is reached about 205 ps after ``clk`` at the slow corner, and the engine's
+tree adds 202 to 278 ps to its registers (run eco-1, slow-corner report of
+the top).
 
 Both clocks must run while their resets are asserted, because every
 functional flop has a synchronous reset (section 6). The block gates its
@@ -436,8 +429,8 @@ The record data ``m_axis_tdata`` is not reset and is valid only with
 
 Neither pin has an input delay. Each is bounded from the pin to its
 synchronizer by one period of its clock (833.3 ps and 5.0 ns), without
-hold, and ``rst_n`` met that bound by 601.4 ps at the slow corner (run
-so-top-3). In test mode (``test_mode`` at 1) each pin bypasses its
+hold, and ``rst_n`` met that bound by 621.4 ps at the slow corner (run
+so-top-5). In test mode (``test_mode`` at 1) each pin bypasses its
 synchronizer and drives its domain directly, so a tester controls both
 resets from the pins.
 
@@ -522,7 +515,7 @@ is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, which is
 what the block was timed and signed off with. A larger load must be
 checked against the output slew, which is 283.6 ps at
 ``m_axis_tdata[208]`` at the slow corner with 4 fF, against a limit of
-320 ps (run so-top-3).
+320 ps (run so-top-5).
 
 =============== ================================================ ========= ============= =============
 Group           Ports                                            Clock     Input delay   Output delay
@@ -562,20 +555,66 @@ timed. The reset pins are described in section 6.
 ----------------------
 
 The worst slack of the endpoints whose worst path starts or ends at a port
-of each group, in the ``func`` mode of run so-top-3, is given in the
+of each group, in the ``func`` mode of run so-top-5, is given in the
 following table, in ps. A dash marks a group none of whose endpoints has
 its worst path through a port.
 
 ====================== ============ ============ ============ =========== =========== ===========
 Ports                  Setup SS     Setup TT     Setup FF     Hold SS     Hold TT     Hold FF
 ====================== ============ ============ ============ =========== =========== ===========
-Stream inputs          78.7         200.8        253.6        50.4        34.0        19.2
-Stream outputs         150.4        244.6        296.0        128.2       83.1        57.8
-APB inputs             907.5        1,392.0      1,655.8      -           -           -
-APB outputs            1,814.6      2,033.8      2,150.0      409.5       286.6       207.7
+Stream inputs          60.6         187.0        246.1        57.1        39.7        25.2
+Stream outputs         133.1        231.8        283.2        124.3       82.7        54.6
+APB inputs             961.3        1,406.3      1,655.4      279.3       233.1       -
+APB outputs            1,803.4      2,030.2      2,152.9      434.7       307.1       223.5
 ====================== ============ ============ ============ =========== =========== ===========
 
-.. FIGURE-UPDATE: port slack per group, from the slack rows of timing/func/{SS,TT,FF}/sta.tsv of so-top-4
+8.3 Engine port budgets
+-----------------------
+
+The engine is handed off as a partition too, and its ports are held to one
+set of budgets in every copy. Every engine port is registered inside the
+engine, and the top takes 500 ps of each cycle outside it, so the engine
+keeps 333 ps between its pin and its flop. The budgets of
+``constraints/mf_engine.sdc`` are given in the following table; each
+counts from the mean arrival of ``core_clk`` at the engine's registers.
+
+=================== ============================================== ============= =============
+Group               Ports                                          Input delay   Output delay
+=================== ============================================== ============= =============
+Beats in            ``in_valid``, ``in_ctx``, ``in_data``,         500 ps, 20 ps
+                    ``in_bytes``, ``in_last``
+Beat flow control   ``in_ready``, ``in_free``                                    500 ps, 0
+Records out         ``out_valid``, ``out_data``, ``out_last``                    500 ps, 0
+Record flow control ``out_ready``                                  500 ps, 20 ps
+Configuration       ``cfg_*``                                      500 ps, 20 ps
+Status              ``sts_*``                                                    500 ps, 0
+Core reset          ``rst_n`` (synchronized at the top)            500 ps, 20 ps
+Test                ``test_mode``, ``scan_en``, ``scan_in``        500 ps, 20 ps
+Scan out            ``scan_out``                                                 500 ps, 0
+=================== ============================================== ============= =============
+
+The engine's sign-off holds every port to the same windows, 20 to 500 ps
+in and 0 to 500 ps out, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load
+(``mf_engine_budgets.toml`` of the hand-off set).
+
+The same set closes in all four placements, mirrored copies included:
+flat timing of both levels (run flat-3) timed every path across each
+copy's boundary in both modes at both corners. The worst of them are given
+in the following table, in ps, setup at the slow corner and hold at the
+fast corner.
+
+=========== ====== ============ ============== =========== =============
+Instance    Mode   Setup into   Setup out of   Hold into   Hold out of
+=========== ====== ============ ============== =========== =============
+u_engine0   func   +195.4       +120.8         +55.3       +52.9
+u_engine1   func   +170.1       +122.2         +55.9       +51.5
+u_engine2   func   +172.0       +131.9         +32.5       +65.4
+u_engine3   func   +193.4       +122.0         +37.8       +71.1
+u_engine0   shift  +6,278.2     +6,244.0       +55.3       +52.9
+u_engine1   shift  +6,255.0     +6,214.8       +55.9       +51.5
+u_engine2   shift  +5,898.5     +6,031.8       +32.5       +65.4
+u_engine3   shift  +5,899.9     +5,897.2       +37.8       +71.1
+=========== ====== ============ ============== =========== =============
 
 9. Timing views against the routed database
 ===========================================
@@ -657,8 +696,8 @@ longest chain takes 2,463 shift cycles, 24.6 us at 10 ns. The scan shift
 simulation of every chain passed on these netlists, with every functional input, the resets included, held unknown
 (Altmuhl-MF project checks, section 5).
 
-The ``shift`` mode was signed off with 5,901.6 ps of setup slack at the
-slow corner and 12.5 ps of hold slack at the fast corner (run so-top-3).
+The ``shift`` mode was signed off with 5,894.7 ps of setup slack at the
+slow corner and 17.8 ps of hold slack at the fast corner (run so-top-5).
 Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not a mode of the
 constraints and has not been timed. The SRAMs are not tested by scan,
 because their enables are off in test mode, and the block has no memory
@@ -667,43 +706,40 @@ test logic.
 11. Not signed off
 ==================
 
-The engine is signed off on its route stage's layout (run so-engine-3,
-SIGNOFF PASS). The top's whole run on its route stage's layout (run
-so-top-3) gave SIGNOFF OPEN. It passed 27 checks, timing in every mode and
-corner among them, and failed two checks that ``signoff/pending`` lists as
-faults of the sign-off command. The block is therefore not signed off.
-The open items are given in the following table.
+The engine is signed off on the layout of its post-route ECO stage (run
+so-engine-5, SIGNOFF PASS). The top's whole run on its layout (run so-top-5)
+gave SIGNOFF OPEN: it passed 28 checks, timing in every mode and corner and
+LVS among them, and failed one check, which ``signoff/pending`` lists as a
+fault of the sign-off command. The block is therefore not signed off, and
+no release has been made. The open item is given in the following table.
 
 ======================== ============================== ==================================================
 Item                     Figure                         Reason, and what stands in
 ======================== ============================== ==================================================
 Top static drop          9.68% VDD, 9.21% VSS, against  The command draws each engine's current at the
-                         2.0% (so-top-3)                centres of its supply pins (section 4.3). The
-                                                        project's check reads 1.13% and 1.10% (run
-                                                        ir-spread-2).
-Top LVS, wells           6,036 n-wells of ``u_engine3`` ``u_engine1`` is the same layout under the same
-                         without a tap (so-top-3)       transform and passes, and so does the engine's
-                                                        own LVS. The project's well check
-                                                        (``make well-taps``) finds every n-well of the
-                                                        four copies and of the top on a tap.
-Layouts after the ECO    not yet judged                 The post-route ECO (run eco-1) added hold
-                                                        buffers at both levels. Its layouts are being
-                                                        signed off as so-engine-4 and so-top-4, and
-                                                        flat timing is to be repeated on them.
+                         2.0% (so-top-5)                centres of its supply pins (section 4.3). The
+                                                        project's check reads 0.95% and 0.93% (run
+                                                        ir-spread-4), and both levels at most 1.37% and
+                                                        1.36% against 3%.
 ======================== ============================== ==================================================
 
-.. FIGURE-UPDATE: verdicts and open items, from report.json of so-engine-4 and so-top-4 and from signoff/pending
+The top's LVS wells item failed up to run so-top-4, with 1,509 n-wells in
+each engine copy. It follows the engine's tap cell (runs wells-1 and
+wells-2), and passes since the engine's taps are the regular-threshold
+cell, as the top's are.
 
 Some checks ran in part, or not at all, on both levels:
 
-- DRC ran on drawn samples of windows, at most 1,336 of the top's 3,337
-  windows in two draws, and at most 264 of the engine's 660 in two draws.
+- DRC ran on drawn samples of windows: on the final layouts one draw each,
+  668 of the top's 3,337 windows and 132 of the engine's 660; a second draw
+  of each passed on the layouts before the ECO stage.
 - LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, so no device was extracted. The SRAMs are black
   boxes taken as their LEF pins.
 - The kit has no antenna rules, and current density was not judged.
-- Flat timing across both levels (run flat-2, +32.0 ps of setup and
-  +9.0 ps of hold) covered the ``func`` mode on the route stage's layouts.
+- Flat timing across both levels (run flat-3, +30.4 ps of setup and
+  +12.4 ps of hold) covered both modes at the slow and fast corners; the
+  typical corner was not timed flat.
 - Scan capture was not timed, no test patterns were generated, and the
   SRAMs have no memory test (section 10).
 - Power leaves out glitches (section 4.2).

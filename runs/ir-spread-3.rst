@@ -40,6 +40,10 @@ as before. The command's
 figure at the engine pin centres did not change, and the 'tool:' row of
 ``signoff/pending`` stands with it.
 
+Run ir-spread-4 repeated the check on the layouts with the engine's
+regular-threshold taps, with the instance powers of run so-top-5 (622.01 mW),
+and gave the same figures to the last digit, in 6.1 minutes.
+
 1. Bad input
 ============
 
