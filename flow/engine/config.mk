@@ -21,7 +21,8 @@ export ENGINE_SDC_FILE      = $(ENGINE_SDC)
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# The first flavor gives the flops, taps, fill and clock buffers.
+# The first flavor gives the flops, fill and clock buffers; the taps are
+# named below.
 export ASAP7_USE_VT        ?= LVT RVT SLVT
 
 # --------------------------------------------------------------------------
