@@ -105,6 +105,13 @@ summary of the worst class per mode, corner and check is::
     flat    shift  FF      setup  port                  u_packer       u_engine3  across    -          1    6432.0
     flat    shift  FF      hold   u_stager              u_stager       u_engine2  inside    -          1      12.4
 
+The triage script fails on a report that it can't read. On the first
+30,000 bytes of so-top-5's slow-corner setup report (cut in the middle of a
+path) and on a file that is no report, it printed no table and exited 1::
+
+    timing_triage: .../timing/func/SS/setup.rpt:405: unknown entry in the path from apb_paddr[7]: 0.
+    timing_triage: README.rst: not a timing report that this script reads
+
 4. Engine boundary
 ==================
 
