@@ -52,6 +52,8 @@ so-engine-5    mf_engine  sign-off     +30.5    0       +11.9   -          0    
 ci-5           both       CI           -        -       -       -          -      -             clean clone, 41 minutes
 ir-spread-4    altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, as ir-spread-3
 so-top-5       altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-5.rst``, OPEN on ir only
+rel-1          both       release bars +30.5    0       +11.9   -          0      -             ``rel-1.rst``, engine PASS
+rel-1          both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
