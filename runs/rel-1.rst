@@ -22,7 +22,7 @@ The verdicts are given in the following table.
 Level       Command                         Time        Verdict
 =========== =============================== =========== ================================
 mf_engine   ``--release``, 4 cores          61 min      SIGNOFF PASS, 29 checks passed
-altmuhl_mf  ``--release``, 11 cores         51 min     SIGNOFF FAIL, 29 passed, ir failed
+altmuhl_mf  ``--release``, 11 cores         51 min      SIGNOFF FAIL, 29 passed, ir failed
 =========== =============================== =========== ================================
 
 At the engine the release bars add the record check, which held all 17 of
