@@ -54,6 +54,7 @@ ir-spread-4    altmuhl_mf own IR       -        -       -       -          -    
 so-top-5       altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-5.rst``, OPEN on ir only
 rel-1          both       release bars +30.5    0       +11.9   -          0      -             ``rel-1.rst``, engine PASS
 rel-1          both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
+ci-6           both       CI           -        -       -       -          -      -             clean clone, 36 minutes
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -88,3 +89,7 @@ flow check (engine setup +24.3 ps, hold +28.6 ps at the slow corner; top
 (the figures of flat-3 again, from an empty build folder), the well check,
 ``make handoff`` and the pin order check on a swapped pin. It passed in 41
 minutes.
+
+Run ci-6 is the CI target on commit ``e60bca7`` in a clean clone, on 8
+cores, with the engine's regular-threshold taps. It passed in 36 minutes,
+with the flat timing figures of flat-3 and every check of ci-5.
