@@ -88,8 +88,8 @@ budgets then took the clock arrival of the unextracted tree, hold at the
 fast corner read 9.2 ps against sign-off's 6.3 ps for the same layout, and
 a different reference register was chosen. With the parasitics first, the
 stage read 7.3 ps, within 1 ps of sign-off. The same version left the
-fill in the rows, and the hold repair stopped with no room for its cells
-(RSZ-9913); fill now comes out first.
+fill in the rows, and the hold repair stopped with no room in the rows
+for its cells; fill now comes out first.
 
 4. Not checked here
 ===================
