@@ -55,6 +55,7 @@ so-top-5       altmuhl_mf sign-off     +60.6    0       +17.8   -          0    
 rel-1          both       release bars +30.5    0       +11.9   -          0      -             ``rel-1.rst``, engine PASS
 rel-1          both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
 ci-6           both       CI           -        -       -       -          -      -             clean clone, 36 minutes
+so-top-ir6     altmuhl_mf power, IR    -        -       -       -          -      -             drop row tried again, 9.68%
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -93,3 +94,12 @@ minutes.
 Run ci-6 is the CI target on commit ``e60bca7`` in a clean clone, on 8
 cores, with the engine's regular-threshold taps. It passed in 36 minutes,
 with the flat timing figures of flat-3 and every check of ci-5.
+
+Run so-top-ir6 tried the top's drop row again on the layout of so-top-5,
+from commit ``a6bed12`` (``--only power,ir``, 8 cores, 16 minutes), after
+the machine's notes asked for every 'tool:' row to be tried again. The
+command is still signoff 1.6d, and it read the same figures as so-top-5:
+power 622.01 mW; drop 9.6766% (67.7 mV) on VDD at u_engine3 (548.343,
+356.024) um and 9.2116% (64.5 mV) on VSS at u_engine2 (156.087, 355.64) um.
+Its voltage report lists each engine copy at one point, the copy's centre,
+as before. The row stays open.
