@@ -18,6 +18,15 @@ last layout stage, which is the ECO stage (``HANDOFF_STAGE``, default
 stage's databases (run eco-1) at commit ``7793c24``; the set took 93 s on
 3 threads.
 
+The set to use is that of release 1.0, commit ``a6bed12`` (Altmuhl-MF run
+records, release 1.0, which lists each view's checksum). The figures of
+these notes name the runs on the final layouts (so-engine-5, so-top-5,
+ir-spread-4 and flat-3). Release 1.0 built the same layouts again from a
+clean checkout, with the same checksums of the ECO stage's DEF, and its
+whole runs (so-engine-6 and so-top-6) read every item and every figure as
+so-engine-5 and so-top-5 did, the simulation's run time aside; its drop
+and flat timing checks gave the figures of ir-spread-4 and flat-3.
+
 1. Views
 ========
 
@@ -706,18 +715,21 @@ test logic.
 11. Not signed off
 ==================
 
-The engine is signed off on the layout of its post-route ECO stage (run
-so-engine-5, SIGNOFF PASS). The top's whole run on its layout (run so-top-5)
-gave SIGNOFF OPEN: it passed 28 checks, timing in every mode and corner and
-LVS among them, and failed one check, which ``signoff/pending`` lists as a
-fault of the sign-off command. The block is therefore not signed off, and
-no release has been made. The open item is given in the following table.
+These notes describe release 1.0, commit ``a6bed12`` (Altmuhl-MF run
+records, release 1.0), whose views ``make handoff`` writes. The engine is
+signed off on the layout of its post-route ECO stage: under the release
+bars it gave SIGNOFF PASS (run rel-2). The top's whole run on its layout
+(run so-top-6) gave SIGNOFF OPEN, and its release run SIGNOFF FAIL (rel-2):
+it passed 29 checks, timing in every mode and corner and LVS among them,
+and failed one check, which ``signoff/pending`` lists as a fault of the
+sign-off command. The block is therefore not signed off. The open item is
+given in the following table.
 
 ======================== ============================== ==================================================
 Item                     Figure                         Reason, and what stands in
 ======================== ============================== ==================================================
 Top static drop          9.68% VDD, 9.21% VSS, against  The command draws each engine's current at the
-                         2.0% (so-top-5)                centres of its supply pins (section 4.3). The
+                         2.0% (so-top-6, rel-2)         centres of its supply pins (section 4.3). The
                                                         project's check reads 0.95% and 0.93% (run
                                                         ir-spread-4), and both levels at most 1.37% and
                                                         1.36% against 3%.

@@ -472,3 +472,15 @@ The RTL is frozen at commit ``ff81e45``. The testbench, its coverage (at
 least 90% of lines and branches) and the mutant bars passed at both levels
 on that RTL. A later change to it needs a reason from a report, a review
 finding or a failing test.
+
+11. Releases
+============
+
+Release 1.0 is commit ``a6bed12``. It was built from a clean checkout of
+that commit with ``make signoff`` and ``make handoff``, and judged at each
+level with the sign-off command's release bars (Altmuhl-MF run records,
+release 1.0). The engine passed them. The top failed them on one item, the
+static drop, whose row in ``signoff/pending`` is a fault of the sign-off
+command (section 9), so the top is not signed off at this release. Its
+layouts are those of runs so-engine-5 and so-top-5, and the figures of the
+README come from the release's runs.

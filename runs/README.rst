@@ -56,6 +56,10 @@ rel-1          both       release bars +30.5    0       +11.9   -          0    
 rel-1          both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
 ci-6           both       CI           -        -       -       -          -      -             clean clone, 36 minutes
 so-top-ir6     altmuhl_mf power, IR    -        -       -       -          -      -             drop row tried again, 9.68%
+so-engine-6    mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.0.rst``, PASS
+so-top-6       altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.0.rst``, OPEN on ir
+rel-2          mf_engine  release bars +30.5    0       +11.9   -          0      -             ``release-1.0.rst``, PASS
+rel-2          altmuhl_mf release bars +60.6    0       +17.8   -          0      -             ``release-1.0.rst``, FAIL on ir
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -103,3 +107,12 @@ power 622.01 mW; drop 9.6766% (67.7 mV) on VDD at u_engine3 (548.343,
 356.024) um and 9.2116% (64.5 mV) on VSS at u_engine2 (156.087, 355.64) um.
 Its voltage report lists each engine copy at one point, the copy's centre,
 as before. The row stays open.
+
+Release 1.0 is commit ``a6bed12``, made from a fresh clone with an empty
+build folder (``release-1.0.rst``). Its ``make signoff`` built both levels
+and ran the whole runs so-engine-6 (SIGNOFF PASS) and so-top-6 (SIGNOFF
+OPEN on the drop row) in 86 minutes on 14 cores; ``make handoff`` then
+wrote every view in 1.7 minutes, and the release bars (rel-2) passed the
+engine in 53 minutes on 5 cores and failed the top on the drop row alone in
+60 minutes on 10 cores. The layouts and every figure equal those of
+so-engine-5 and so-top-5.
