@@ -742,9 +742,10 @@ cell, as the top's are.
 
 Some checks ran in part, or not at all, on both levels:
 
-- DRC ran on drawn samples of windows: on the final layouts one draw each,
-  668 of the top's 3,337 windows and 132 of the engine's 660; a second draw
-  of each passed on the layouts before the ECO stage.
+- DRC ran on drawn samples of windows: on the final layouts three draws
+  each, of 668 of the top's 3,337 windows and of 132 of the engine's 660
+  (the release runs and runs so-engine-drc and so-top-drc3, seeds 2 and 3).
+  Draws may overlap, and the windows covered in all were not counted.
 - LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, so no device was extracted. The SRAMs are black
   boxes taken as their LEF pins.

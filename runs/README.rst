@@ -60,6 +60,9 @@ so-engine-6    mf_engine  sign-off     +30.5    0       +11.9   -          0    
 so-top-6       altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.0.rst``, OPEN on ir
 rel-2          mf_engine  release bars +30.5    0       +11.9   -          0      -             ``release-1.0.rst``, PASS
 rel-2          altmuhl_mf release bars +60.6    0       +17.8   -          0      -             ``release-1.0.rst``, FAIL on ir
+so-engine-drc  mf_engine  DRC          -        -       -       -          -      -             seeds 2 and 3, passed
+so-top-drc3    altmuhl_mf DRC          -        -       -       -          -      -             seeds 2 and 3, passed
+ci-7           both       CI           -        -       -       -          -      -             clean clone, 43 minutes
 ============== ========== ============ ======== ======= ======= ========== ====== ============= ==========================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -116,3 +119,16 @@ wrote every view in 1.7 minutes, and the release bars (rel-2) passed the
 engine in 53 minutes on 5 cores and failed the top on the drop row alone in
 60 minutes on 10 cores. The layouts and every figure equal those of
 so-engine-5 and so-top-5.
+
+Runs so-engine-drc and so-top-drc3 drew more DRC windows on the release's
+layouts (``--only drc --seed 2`` and ``--seed 3`` at each level, from the
+release clone). Every draw passed: the engine's on 132 of its 660 windows
+each (15 and 17 minutes on 5 cores), the top's on 668 of its 3,337 windows
+each (52 and 49 minutes on 10 cores). With the default draw of the
+release runs that makes three draws at each level. Draws may overlap, and
+how many distinct windows they covered was not counted. The excerpts are
+``signoff/reports/mf_engine.drc-2.txt``, ``mf_engine.drc-3.txt``,
+``altmuhl_mf.drc-2.txt`` and ``altmuhl_mf.drc-3.txt``.
+
+Run ci-7 is the CI target on commit ``9f1ed54``, which records release 1.0,
+in a clean clone on 5 cores beside a DRC run. It passed in 43 minutes.
