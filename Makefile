@@ -4,8 +4,25 @@
 
 SHELL   := /bin/bash
 ROOT    := $(abspath .)
-BUILD   := $(ROOT)/build
 THREADS ?= 8
+
+# ==========================================================================
+# Speed grade
+# ==========================================================================
+
+# GRADE=1300 builds the 1300 MHz grade in a build folder of its own, with
+# its own sign-off configurations. Without it, release 1.0 is built.
+GRADE  ?= 1200
+GRADES := 1200 1300
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE), not one of $(GRADES))
+endif
+
+GRADE_NAME    := $(if $(filter 1200,$(GRADE)),,-$(GRADE))
+BUILD         := $(ROOT)/build$(if $(GRADE_NAME),/grade$(GRADE_NAME))
+ENGINE_CONFIG := signoff/mf_engine$(GRADE_NAME).toml
+TOP_CONFIG    := signoff/altmuhl_mf$(GRADE_NAME).toml
+export MF_GRADE := $(GRADE)
 
 .PHONY: all
 all: place
@@ -38,8 +55,8 @@ signoff:
 	$(MAKE) place-engine route-engine eco-engine views-engine
 	$(MAKE) route-top eco-top
 	status=0; \
-	  $(SIGNOFF) run signoff/mf_engine.toml --out $(BUILD)/signoff/mf_engine.full || status=1; \
-	  $(SIGNOFF) run signoff/altmuhl_mf.toml --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
+	  $(SIGNOFF) run $(ENGINE_CONFIG) --out $(BUILD)/signoff/mf_engine.full || status=1; \
+	  $(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) ir-split || status=1; \
 	  $(MAKE) ir-spread || status=1; \

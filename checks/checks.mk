@@ -75,7 +75,7 @@ IR_SPREAD_BUILD ?= $(CHECKS_BUILD)/ir_spread
 
 ir-spread:
 	$(PYTHON) scripts/ir_spread.py --top $(IR_TOP) --def $(BUILD)/altmuhl_mf/eco/altmuhl_mf.def \
-	  --engine-lef $(BUILD)/mf_engine/views/mf_engine.lef --runs runs/signoff.csv \
+	  --engine-lef $(BUILD)/mf_engine/views/mf_engine.lef --runs runs/signoff.csv --engine-run mf_engine$(GRADE_NAME) \
 	  --sources signoff/altmuhl_mf.sources.toml --platform $(PLATFORM_DIR) --out $(IR_SPREAD_BUILD)
 
 # ==========================================================================

@@ -14,6 +14,14 @@ if {[info exists ::SIGNOFF_MODE]} {
   set signoff_run 1
 }
 
+# The speed grade is 1200 (release 1.0) unless MF_GRADE names another
+set grade 1200
+if {[info exists ::MF_GRADE]} {
+  set grade $::MF_GRADE
+} elseif {[info exists ::env(MF_GRADE)]} {
+  set grade $::env(MF_GRADE)
+}
+
 # ==========================================================================
 # Clocks
 # ==========================================================================
@@ -22,7 +30,7 @@ if {$mode eq "shift"} {
   set core_period 10000.0
   set apb_period  10000.0
 } else {
-  set core_period  833.3
+  set core_period [dict get {1200 833.3 1300 769.2} $grade]
   set apb_period  5000.0
 }
 
@@ -132,7 +140,7 @@ set_input_delay {*}$apb  -max $test_budget -add_delay $test_controls
 set_input_delay {*}$apb  -min 0.0          -add_delay $test_controls
 
 # The flow leaves the test ports free in the functional mode, where they
-# would be timed at the 833 ps period and, for the controls, also against
+# would be timed at the core period and, for the controls, also against
 # apb_clk, whose crossing bound would then apply. Functional operation holds
 # them at 0, and they toggle only in the shift mode, whose period is
 # 10,000 ps. The flow therefore bounds every path from or to a test port by

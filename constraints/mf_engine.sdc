@@ -14,6 +14,14 @@ if {[info exists ::SIGNOFF_MODE]} {
   set signoff_run 1
 }
 
+# The speed grade is 1200 (release 1.0) unless MF_GRADE names another
+set grade 1200
+if {[info exists ::MF_GRADE]} {
+  set grade $::MF_GRADE
+} elseif {[info exists ::env(MF_GRADE)]} {
+  set grade $::env(MF_GRADE)
+}
+
 # ==========================================================================
 # Clock
 # ==========================================================================
@@ -21,7 +29,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
   set core_period 10000.0
 } else {
-  set core_period 833.3
+  set core_period [dict get {1200 833.3 1300 769.2} $grade]
 }
 
 create_clock -name core_clk -period $core_period [get_ports clk]
@@ -79,14 +87,15 @@ set_max_transition 320.0 [current_design]
 # Port budgets
 # ==========================================================================
 
-# Every port is registered inside the engine. The top takes 500 ps of each
-# cycle outside, and the engine keeps 333 ps between its pin and its flop.
+# Every port is registered inside the engine. At 1200 MHz the top takes
+# 500 ps of each cycle outside, and the engine keeps 333 ps between its pin
+# and its flop. The 1300 MHz grade takes its 64 ps from both sides.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set input_max  500.0
+set input_max  [dict get {1200 500.0 1300 461.5} $grade]
 set input_min   20.0
-set output_max 500.0
+set output_max [dict get {1200 500.0 1300 461.5} $grade]
 set output_min   0.0
 
 # Beats from the distributor
@@ -130,7 +139,7 @@ set_output_delay {*}$core -max $output_max $test_outputs
 set_output_delay {*}$core -min $output_min $test_outputs
 
 # The flow leaves the test ports free in the functional mode, where they
-# would be timed at the 833 ps period. Functional operation holds them at 0,
+# would be timed at the core period. Functional operation holds them at 0,
 # and they toggle only in the shift mode, whose period is 10,000 ps, so the
 # flow bounds every path from or to a test port by that period. Sign-off
 # sets no such bound and times them in the shift mode's own clock.

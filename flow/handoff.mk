@@ -98,7 +98,7 @@ $(HANDOFF_ENGINE)/mf_engine_fast.spef: $(HANDOFF_ENGINE)/mf_engine.lef
 	  echo "handoff: engine $$corner SPEF from $$spef"; \
 	  cp $$spef $(HANDOFF_ENGINE)/mf_engine_$$corner.spef || exit 1; \
 	done
-	cp $(ROOT)/signoff/mf_engine.toml $(HANDOFF_ENGINE)/mf_engine_budgets.toml
+	cp $(ROOT)/$(ENGINE_CONFIG) $(HANDOFF_ENGINE)/mf_engine_budgets.toml
 
 handoff-engine: $(HANDOFF_ENGINE)/mf_engine_fast.spef \
 	$(foreach mode,func shift,$(HANDOFF_ENGINE)/mf_engine_$(mode).sdc)

@@ -89,12 +89,12 @@ def pending_keys(path):
     return keys
 
 
-def judge(level, stage, figures, keys):
+def judge(level, stage, figures, keys, grade=""):
     failures = []
     lines = []
     for name in ("setup", "hold", "drc"):
         value = figures[name]
-        key = f"flow-{level}-{name}"
+        key = f"flow-{level}{grade}-{name}"
         if value is None:
             if name == "drc" and stage not in ("route", "eco"):
                 continue
@@ -109,7 +109,7 @@ def judge(level, stage, figures, keys):
     return lines, failures
 
 
-def run(build, levels, pending):
+def run(build, levels, pending, grade=""):
     keys = pending_keys(pending)
     failures = []
     for level in levels:
@@ -117,7 +117,7 @@ def run(build, levels, pending):
         if stage is None:
             failures.append(f"{level}: no placed, clock-tree, routed or repaired database")
             continue
-        lines, level_failures = judge(level, stage, read_figures(level, stage, folder), keys)
+        lines, level_failures = judge(level, stage, read_figures(level, stage, folder), keys, grade)
         print("\n".join(lines))
         failures += level_failures
     for failure in failures:
@@ -144,6 +144,9 @@ def selftest():
         unlisted = run(build, ["blk"], pending)
         pending.write_text("flow-blk-setup  -12.5 ps\nflow-blk-drc  4 markers\n")
         listed = run(build, ["blk"], pending)
+        other_grade = run(build, ["blk"], pending, "-1300")
+        pending.write_text("flow-blk-1300-setup  -12.5 ps\nflow-blk-1300-drc  4 markers\n")
+        grade_listed = run(build, ["blk"], pending, "-1300")
         (folder / "timing.rpt").write_text("nothing here\n")
         unread = run(build, ["blk"], pending)
 
@@ -159,7 +162,7 @@ def selftest():
         eco_unchanged = run(build, ["blk"], Path(scratch) / "none")
         (eco / "eco.rpt").write_text("eco: level blk\n")
         eco_unread = run(build, ["blk"], Path(scratch) / "none")
-    ok = (unlisted == 1 and listed == 0 and unread == 1
+    ok = (unlisted == 1 and listed == 0 and other_grade == 1 and grade_listed == 0 and unread == 1
           and eco_routed == 1 and eco_unchanged == 0 and eco_unread == 1)
     print("SELFTEST " + ("PASS" if ok else "FAIL"))
     return 0 if ok else 1
@@ -169,12 +172,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--grade", default="", help="suffix of the speed grade in the rows' keys, such as -1300")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("levels", nargs="*", default=["mf_engine", "altmuhl_mf"])
     args = parser.parse_args()
     if args.selftest:
         return selftest()
-    return run(Path(args.build), args.levels, Path(args.pending))
+    return run(Path(args.build), args.levels, Path(args.pending), args.grade)
 
 
 if __name__ == "__main__":

@@ -59,10 +59,15 @@ set_propagated_clock [all_clocks]
 
 # The session stops when the constraints do not give the mode's clocks and
 # test pin values, because its slacks would then belong to another mode.
-set expected [dict get {
-  func  {core_clk 833.3   apb_clk 5000.0  test 0}
-  shift {core_clk 10000.0 apb_clk 10000.0 test 1}
-} $mode]
+set grade 1200
+if {[info exists ::env(MF_GRADE)]} {
+  set grade $::env(MF_GRADE)
+}
+set expected [dict get [list \
+  func  [list core_clk [dict get {1200 833.3 1300 769.2} $grade] apb_clk 5000.0 test 0] \
+  shift {core_clk 10000.0 apb_clk 10000.0 test 1} \
+] $mode]
+puts "flat: grade $grade"
 set faults 0
 
 foreach clock {core_clk apb_clk} {

@@ -111,18 +111,18 @@ def split_lef(text, pitch_um):
 # Instance power
 # ==========================================================================
 
-def engine_power(path):
+def engine_power(path, run=ENGINE_CELL):
     with path.open(newline="") as stream:
         for row in csv.DictReader(stream):
-            if row.get("name") == ENGINE_CELL and row.get("figure") == "power_mw":
+            if row.get("name") == run and row.get("figure") == "power_mw":
                 try:
                     watts = float(row["value"]) / 1000
                 except ValueError:
-                    raise ValueError(f"{path}: {ENGINE_CELL} power '{row['value']}' is no number") from None
+                    raise ValueError(f"{path}: {run} power '{row['value']}' is no number") from None
                 if watts <= 0:
-                    raise ValueError(f"{path}: {ENGINE_CELL} power {watts} W is not positive")
+                    raise ValueError(f"{path}: {run} power {watts} W is not positive")
                 return watts
-    raise ValueError(f"{path}: no {ENGINE_CELL},power_mw row")
+    raise ValueError(f"{path}: no {run},power_mw row")
 
 
 def instance_powers(path, engine_watts):
@@ -271,7 +271,7 @@ def run(args):
     lef_path = out / f"{ENGINE_CELL}.lef"
     lef_path.write_text(lef)
 
-    engine_watts = engine_power(args.runs)
+    engine_watts = engine_power(args.runs, args.engine_run)
     powers, engines = instance_powers(args.top / "power" / "instances.tsv", engine_watts)
     power_path = out / "powers.tsv"
     power_path.write_text("".join(f"{name}\t{watts!r}\n" for name, watts in powers.items()))
@@ -385,6 +385,7 @@ def selftest():
             abs(watts - 0.151951) < 1e-12 and len(engines) == 4
             and all(powers[name] == watts for name in engines) and powers["u_cell"] == 1e-6)
         results["a missing engine power fails"] = fails(lambda: engine_power(root / "no_engine.csv"))
+        results["another run's name finds no power"] = fails(lambda: engine_power(root / "runs.csv", "mf_engine-1300"))
         results["three engine copies fail"] = fails(lambda: instance_powers(root / "three.tsv", watts))
 
         (root / "partial.log").write_text("ir_spread: engine pin VDD shapes 16\nir_spread: done VDD\n")
@@ -436,6 +437,7 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, help="routed DEF of the top")
     parser.add_argument("--engine-lef", type=Path, help="abstract of the engine")
     parser.add_argument("--runs", type=Path, default=Path("runs/signoff.csv"))
+    parser.add_argument("--engine-run", default=ENGINE_CELL, help="name of the engine's rows in --runs")
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--out", type=Path, help="build folder")

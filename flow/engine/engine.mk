@@ -16,7 +16,7 @@ ENGINE_SDC          ?= $(ROOT)/constraints/mf_engine.sdc
 ENGINE_THREADS      ?= 4
 ENGINE_VIEW_STAGE   ?= eco
 ENGINE_PLATFORM     := $(FLOW_HOME)/platforms/asap7
-ENGINE_PICTURE      := $(ROOT)/doc/images/mf_engine_placed.png
+ENGINE_PICTURE      := $(ROOT)/doc/images/mf_engine_placed$(GRADE_NAME).png
 
 # The platform sets its own list of cells to avoid, so the flow gets this
 # one on its command line. DFFHQx4 has no scan twin, and the scan flops are

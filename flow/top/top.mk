@@ -17,8 +17,8 @@ TOP_SDC      ?= $(ROOT)/constraints/altmuhl_mf.sdc
 TOP_VIEWS    ?= $(BUILD)/mf_engine/views
 TOP_THREADS  ?= 4
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_PICTURE  := $(ROOT)/doc/images/altmuhl_mf_placed.png
-TOP_ROUTED_PICTURE := $(ROOT)/doc/images/altmuhl_mf_routed.png
+TOP_PICTURE  := $(ROOT)/doc/images/altmuhl_mf_placed$(GRADE_NAME).png
+TOP_ROUTED_PICTURE := $(ROOT)/doc/images/altmuhl_mf_routed$(GRADE_NAME).png
 TOP_ENGINE_GDS ?= $(BUILD)/mf_engine/eco/mf_engine.gds
 
 TOP_CELL_LEFS := $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
