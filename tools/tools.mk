@@ -174,10 +174,14 @@ has_target = $(MAKE) --no-print-directory -pRrq : 2> /dev/null | grep -q "^$(1):
 # placed DEF of a level, else its synthesized netlist
 early_input = $(call first_file,$(2) $(BUILD)/$(1)/synth/$(1).v)
 
-.PHONY: ci ci-bench ci-layout ci-early ci-equiv ci-floorplan
+.PHONY: ci ci-release ci-grade ci-bench ci-layout ci-early ci-equiv ci-floorplan
 ci:
 	$(MAKE) ci-tools
 	$(MAKE) ci-model
+	$(MAKE) -j2 --output-sync=recurse ci-release ci-grade
+
+# Release 1.0 from the bench to the hand-off views
+ci-release:
 	$(MAKE) ci-bench
 	$(MAKE) synth-engine
 	$(MAKE) synth-top
@@ -188,6 +192,16 @@ ci:
 	$(MAKE) checks
 	$(MAKE) handoff
 	$(MAKE) handoff-pins-swapped
+
+# The 1300 MHz grade beside it, through the post-route ECO, its early
+# checks and equivalence, in its own build folder
+CI_GRADE ?= 1300
+ci-grade:
+	$(MAKE) GRADE=$(CI_GRADE) synth-engine
+	$(MAKE) GRADE=$(CI_GRADE) synth-top
+	$(MAKE) GRADE=$(CI_GRADE) ci-layout
+	$(MAKE) GRADE=$(CI_GRADE) ci-early
+	$(MAKE) GRADE=$(CI_GRADE) ci-equiv
 
 # Every tool that the run calls must be on the machine
 ci-tools:
@@ -203,8 +217,8 @@ ci-model:
 	git diff --exit-code --stat tests/cases
 
 ci-bench:
-	$(SIGNOFF) run signoff/mf_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mf_engine.bench
-	$(SIGNOFF) run signoff/altmuhl_mf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
+	$(SIGNOFF) run $(ENGINE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mf_engine.bench
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/altmuhl_mf.bench
 
 # Both levels through detailed routing and the post-route ECO, then slack,
 # hold and router DRC of the last stage against signoff/pending
@@ -215,12 +229,12 @@ ci-layout:
 	$(MAKE) views-engine
 	$(MAKE) route-top
 	$(MAKE) eco-top
-	$(PYTHON) scripts/check_flow.py --build $(BUILD) mf_engine altmuhl_mf
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) --grade '$(GRADE_NAME)' mf_engine altmuhl_mf
 
 ci-early:
-	$(SIGNOFF) run signoff/mf_engine.toml --out $(BUILD)/signoff/mf_engine.early \
+	$(SIGNOFF) run $(ENGINE_CONFIG) --out $(BUILD)/signoff/mf_engine.early \
 	  --early $(call early_input,mf_engine,$(ENGINE_PLACED))
-	$(SIGNOFF) run signoff/altmuhl_mf.toml --out $(BUILD)/signoff/altmuhl_mf.early \
+	$(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/altmuhl_mf.early \
 	  --early $(call early_input,altmuhl_mf,$(TOP_PLACED))
 
 ci-equiv:
