@@ -22,6 +22,11 @@ gds   = "$build/altmuhl_mf/eco/altmuhl_mf.gds"
 figure = "period_ns"                  # 1300 MHz, half the DDR5-5200 channel clock
 max    = 0.7693
 
+# The workload's clock runs at the grade's period, ahead of the release's
+# period that the command adds last
+[power]
+workload = "test=workload +period_ns=0.7692"
+
 # ==========================================================================
 # Timing
 # ==========================================================================
