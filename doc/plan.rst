@@ -484,3 +484,105 @@ static drop, whose row in ``signoff/pending`` is a fault of the sign-off
 command (section 9), so the top is not signed off at this release. Its
 layouts are those of runs so-engine-5 and so-top-5, and the figures of the
 README come from the release's runs.
+
+12. 1300 MHz grade
+==================
+
+Parts with a DDR5-5200 channel run the core at half of 2.6 GHz, which is
+1300 MHz or a period of 769.2 ps, so that jobs still arrive from the DMA
+without a crossing. The grade is built from release 1.0's design. Function,
+interfaces, SRAMs, outline and the south-edge pin order are those of the
+release, and the RTL is the same.
+
+12.1 Build
+----------
+
+The make variable ``GRADE`` selects the grade. ``GRADE=1300`` builds it in
+``build/grade-1300``, judges it with ``signoff/mf_engine-1300.toml`` and
+``signoff/altmuhl_mf-1300.toml``, and writes its pictures and views apart
+from the release's. Without ``GRADE``, or with ``GRADE=1200``, make builds
+release 1.0 as before. The constraints take the grade from ``MF_GRADE``,
+which make exports and the grade's configurations set in each mode. The
+grade's configurations include the same locked limits as the release's, and
+add a goal of ``period_ns`` at most 0.7693 ns.
+
+12.2 Targets
+------------
+
+The grade's targets differ from release 1.0's only as the following table
+shows.
+
+=============================== ============== ================
+Target                          Release 1.0    1300 MHz grade
+=============================== ============== ================
+``core_clk`` period, ``func``   833.3 ps       769.2 ps
+Engine input and output budget  500.0 ps       461.5 ps
+Scan port budget (30%)          250.0 ps       230.8 ps
+Crossing bound (one period)     833.3 ps       769.2 ps
+=============================== ============== ================
+
+The APB clock (5 ns), the shift mode (10 ns), uncertainty, derates, the
+stream and APB port delays, the latencies in cycles, the throughput goal,
+the outline goals, the SLVT limit, the layers and the drop split hold as
+for the release. The drop is measured at the grade's power.
+
+12.3 Release layouts at 769.2 ps
+--------------------------------
+
+The release's routed layouts were timed at 769.2 ps with the grade's
+constraints (run g1300-triage), by the sign-off command's timing group at
+each level and by flat timing, and the worst paths were sorted into classes
+by ``scripts/timing_triage.py``. The misses fall into five classes, which
+the following table gives with their worst slack.
+
+============================================ ========= ================
+Class                                        Worst     Where timed
+============================================ ========= ================
+Walker to history SRAM address, crossbar     -33.7 ps  flat
+Walker's own position and end compares       -32.1 ps  flat
+Stager to walker                             -24.2 ps  engine sign-off
+Stager's head-table write data               -23.1 ps  engine sign-off
+South-edge input to distributor register     -3.5 ps   top sign-off
+============================================ ========= ================
+
+The engine missed at 68 of 40,019 endpoints (-714 ps in all) and the top at
+one. Every path across an engine's edge met, by at least 56.7 ps out of an
+engine and 106.0 ps into one. No path missed by more than 5% of the period,
+and each class is a register-to-register path of the release's own logic
+depth, so none needs more than the implementation can give, and no register
+stage was added.
+
+12.4 Engine port budgets
+------------------------
+
+At 1200 MHz the top takes 500 ps of each cycle outside an engine's pins and
+the engine keeps 333 ps inside, 60% and 40% of the period. The grade keeps
+that split: 461.5 ps outside and 307.7 ps inside, one set for all four
+placements and both modes, with the fastest launch 20 ps after the mean
+clock as before. Both sides then keep margin at the grade. Inside the
+engine, the worst port paths meet with 23.1 ps (inputs) and 24.3 ps
+(outputs) at the slow corner on the grade's ECO layout. Across the
+boundary, flat timing of the grade's layouts meets by at least 81.3 ps out
+of an engine and 165.6 ps into one (run g1300-flat-1).
+
+12.5 Threshold mix
+------------------
+
+At the slow corner an SLVT cell switches in about 0.83 times the time of
+its LVT twin, and an LVT cell in about 0.78 times that of the RVT one
+(BUFx2, NAND2x1 and AO21x1 at a mid-range load and slew). The SLVT limit
+of 35% of cells allows about 29,500 SLVT cells in an engine and 14,300 in
+the top (of 84,356 and 40,776 logic cells in the grade's layouts). Release 1.0 uses 6.1% in the engine and none in the top. The grade
+needs no more: synthesized at 769.2 ps and repaired by slack in the flow,
+the engine uses 6.1% SLVT again, with LVT up from 8.0% to 11.3%, and the
+top none, so the limit leaves headroom for later grades.
+
+12.6 Implementation
+-------------------
+
+The grade's first layout, synthesis and layout at 769.2 ps with the
+release's floorplan, macro and channel placement, clock tree targets and
+flow settings, closed both levels, so no further idea had to be judged.
+Synthesis at the shorter period gave 67,986 engine cells (67,652 at the
+release) and 30,021 top cells (30,106). The engine's ECO stage added 3,032
+hold buffers and the top's 1,748, as at the release.
