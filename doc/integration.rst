@@ -27,6 +27,10 @@ whole runs (so-engine-6 and so-top-6) read every item and every figure as
 so-engine-5 and so-top-5 did, the simulation's run time aside; its drop
 and flat timing checks gave the figures of ir-spread-4 and flat-3.
 
+The block also comes in a 1300 MHz grade for parts with a DDR5-5200
+channel, whose views and differences from release 1.0 are given in
+section 12.
+
 1. Views
 ========
 
@@ -765,3 +769,41 @@ are estimates:
   top's timing that reads those views, and flat timing;
 - the power and current of section 4.2;
 - the static drop of both levels in section 4.3.
+
+12. 1300 MHz grade
+==================
+
+Parts with a DDR5-5200 channel take the 1300 MHz grade of the block, whose
+core clock is half of the 2.6 GHz channel clock. ``make GRADE=1300
+handoff`` writes its views to ``build/grade-1300/handoff``, with the files
+and corners of section 1. The grade has release 1.0's outline, signal pins,
+bumps, resets, registers and test structure, so sections 2, 3, 6 and 10
+hold for it as written. The engine inside is two sites (0.54 um) wider
+than the release's, and the spine between the engine columns as much
+narrower, which the integrator does not see. The figures that differ from
+the release are given in the following table, from the grade's runs
+g1300-so-engine-2 and g1300-so-top-3 (Altmuhl-MF run records, sign-off of
+the 1300 MHz grade).
+
+=================================== ===================== =====================
+Figure                              Release 1.0           1300 MHz grade
+=================================== ===================== =====================
+``core_clk`` period, ``func``       833.3 ps              769.2 ps
+Stream outputs valid after the edge 458.3 ps              394.2 ps
+Test port budget, ``func``          250.0 ps              230.8 ps
+Engine port budgets                 500.0 ps outside      461.5 ps outside
+core_clk mean arrival, SS/TT/FF     435.6, 323.2, 257.1   464.3, 339.2, 267.4
+core_clk port skew, SS/TT/FF        13.2, 10.3, 8.5       16.0, 15.3, 15.0
+apb_clk mean arrival, SS/TT/FF      353.1, 261.9, 208.1   372.5, 277.5, 220.2
+Engine power, workload              152.0 mW              158.1 mW
+Block power, workload               622.0 mW              647.8 mW
+Block current a rail at 0.70 V      888.6 mA              925.4 mA
+Top static drop, own check          0.95%, 0.93%          1.16%, 1.26%
+Both levels, own check and engine   1.37%, 1.36%          1.42%, 1.40%
+=================================== ===================== =====================
+
+The port skew limit is 5% of the period, 38.5 ps at the grade. The stream
+and APB port delays, loads and drivers of section 8 are the release's. The
+top's static drop in the sign-off command reads 10.00% on VDD and 9.40% on
+VSS, and stays open for the reason of section 11, so the grade's top is not
+signed off either. Its engine gave SIGNOFF PASS at 769.2 ps.
