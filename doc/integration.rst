@@ -776,12 +776,14 @@ are estimates:
 Parts with a DDR5-5200 channel take the 1300 MHz grade of the block, whose
 core clock is half of the 2.6 GHz channel clock. ``make GRADE=1300
 handoff`` writes its views to ``build/grade-1300/handoff``, with the files
-and corners of section 1. The grade has release 1.0's outline, signal pins,
-bumps, resets, registers and test structure, so sections 2, 3, 6 and 10
-hold for it as written. The engine inside is two sites (0.54 um) wider
-than the release's, and the spine between the engine columns as much
-narrower, which the integrator does not see. The figures that differ from
-the release are given in the following table, from the grade's runs
+and corners of section 1. The grade has release 1.0's outline, pin order,
+bumps, resets, registers and test structure, so sections 6 and 10 hold
+for it as written. Its engines are two sites (0.54 um) wider than the
+release's, and the spine between the engine columns is as much narrower, so
+every south-edge pin stands 0.288 um (six M5 tracks, half the pin pitch)
+east of its place in section 3, in the same order. The top's abstract of
+the grade must therefore be used for the grade. The figures that differ
+from the release are given in the following table, from the grade's runs
 g1300-so-engine-2 and g1300-so-top-3 (Altmuhl-MF run records, sign-off of
 the 1300 MHz grade).
 

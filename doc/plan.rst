@@ -580,9 +580,24 @@ top none, so the limit leaves headroom for later grades.
 12.6 Implementation
 -------------------
 
-The grade's first layout, synthesis and layout at 769.2 ps with the
-release's floorplan, macro and channel placement, clock tree targets and
-flow settings, closed both levels, so no further idea had to be judged.
-Synthesis at the shorter period gave 67,986 engine cells (67,652 at the
-release) and 30,021 top cells (30,106). The engine's ECO stage added 3,032
-hold buffers and the top's 1,748, as at the release.
+The grade's first layout (run g1300-layout-1), synthesis and layout at
+769.2 ps with the release's floorplan generator, macro and channel
+placement, clock tree targets and flow settings, closed both levels, so no
+threshold, placement or buffering idea had to be judged. Synthesis at the
+shorter period gave 67,986 engine cells (67,652 at the release) and 30,021
+top cells (30,106). The engine's ECO stage added 3,032 hold buffers and the
+top's 1,748, as at the release. The workload of the power check runs at
+the grade's period, which the grade's configurations pass to the
+testbench.
+
+The floorplan generator sizes the engine from its synthesized cell area, so
+the grade's engine is two sites (0.54 um) wider than the release's, and the
+spine as much narrower. The top's die and bumps are the release's, and its
+south-edge pins keep their order but stand 0.288 um east of the release's,
+with the spine's centre. A second layout (run g1300-layout-2) held the
+engine to the release's core width, and the top's pins and abstract then
+equalled the release's. Its engine met setup by 11.6 ps at sign-off, but
+flat timing missed hold by 2.3 ps (-23.0 ps in all) at ``m_axis_tdata``
+outputs, whose delay counts from a register at the mean clock arrival of
+all registers, the engines' included. The grade therefore keeps the first
+layout.

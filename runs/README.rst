@@ -73,6 +73,8 @@ g1300-so-top-2    altmuhl_mf sign-off     -        -       -       -          - 
 g1300-so-engine-2 mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``g1300-signoff.rst``, PASS
 g1300-so-top-3    altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``g1300-signoff.rst``, ir
 g1300-ir-spread-1 altmuhl_mf own IR       -        -       -       -          -      -             1.156% VDD, 1.255% VSS
+g1300-layout-2    mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-2.rst``, dropped
+g1300-layout-2    both       flat timing  +4.9     0       -2.3    -          -      -             ``g1300-layout-2.rst``, hold
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
