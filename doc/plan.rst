@@ -485,6 +485,16 @@ command (section 9), so the top is not signed off at this release. Its
 layouts are those of runs so-engine-5 and so-top-5, and the figures of the
 README come from the release's runs.
 
+Release 1.1 is commit ``14e95ba``. It adds the 1300 MHz grade of section 12
+and keeps release 1.0's design and build. In a clean checkout of that
+commit, ``make GRADE=1300 signoff`` and ``make GRADE=1300 handoff`` built
+and judged the grade, and the sign-off command's release bars judged each
+of its levels (Altmuhl-MF run records, release 1.1). The grade's engine
+passed them, and its top failed them on the static drop alone, as release
+1.0's does. Release 1.0's layouts were built again in the same checkout
+with the same checksums, but its ``make signoff`` was not run again there
+for lack of time, which the record states.
+
 12. 1300 MHz grade
 ==================
 

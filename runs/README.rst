@@ -75,6 +75,11 @@ g1300-so-top-3    altmuhl_mf sign-off     +31.2    0       +17.6   -          0 
 g1300-ir-spread-1 altmuhl_mf own IR       -        -       -       -          -      -             1.156% VDD, 1.255% VSS
 g1300-layout-2    mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-2.rst``, dropped
 g1300-layout-2    both       flat timing  +4.9     0       -2.3    -          -      -             ``g1300-layout-2.rst``, hold
+ci-8              both       CI           -        -       -       -          -      -             clean clone, 30 minutes, passed
+g1300-so-engine-3 mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``release-1.1.rst``, PASS
+g1300-so-top-4    altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
+g1300-rel-1       mf_engine  release bars +25.6    0       +12.3   -          0      -             ``release-1.1.rst``, PASS
+g1300-rel-1       altmuhl_mf release bars +31.2    0       +17.6   -          0      -             ``release-1.1.rst``, FAIL on ir
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -153,3 +158,15 @@ and both levels closed; the sign-off runs of ``g1300-signoff.rst`` then
 passed the engine and every check of the top that ran but the static drop.
 Two whole runs of the top were stopped by the kernel for want of memory,
 each beside a whole engine run, so whole runs now go one at a time.
+
+Run ci-8 is the CI target on commit ``042859f``, the first with the
+grade's chain beside the release's, in a clean clone on all 15 cores. It
+passed in 30 minutes, with at most about 20 GB in use.
+
+Release 1.1 is commit ``14e95ba`` (``release-1.1.rst``). Its ``make
+GRADE=1300 signoff`` ran the whole runs g1300-so-engine-3 (SIGNOFF PASS)
+and g1300-so-top-4 (SIGNOFF OPEN on the drop row) in 80 minutes, ``make
+GRADE=1300 handoff`` wrote the grade's views, and the release bars (g1300-rel-1)
+passed the engine and failed the top on the drop row alone. Release 1.0's
+layouts were rebuilt there with their checksums, but its ``make signoff``
+was not run again.
