@@ -72,7 +72,13 @@ own.
 Release 1.0's layouts, built in the same clone without ``GRADE``, have
 release 1.0's checksums: ECO DEF ``a9f3a6f0`` (engine) and ``b37e8c3e``
 (top), netlists ``e366033d`` and ``5ce16819``. Its whole runs were not
-repeated.
+repeated. In their place the engine's release configuration was run in the
+clone on those layouts with the constraints that now also hold the grade
+(``--only size,placement,slack,sdc,exceptions,constrained,record``, 15
+minutes): every check passed, and the record check found all 11 figures
+that these checks give equal to release 1.0's rows (setup +30.5 ps, hold
++11.9 ps, 67,634 cells, 61,298 um2). The same run of the top was stopped
+unfinished at the end of the session (``signoff/reports/mf_engine.rel11-record.txt``).
 
 ``make GRADE=1300 handoff`` wrote the grade's views with the following
 SHA-256 checksums (``build/grade-1300/handoff/SHA256SUMS``). Every view but
@@ -108,6 +114,7 @@ working tree before the release.
 ==========
 
 - Release 1.0's ``make signoff`` (its whole runs and checks at the release
-  commit) was not run, for the reason given above.
+  commit) was not run, for the reason given above, and the top's partial
+  record run was stopped unfinished.
 - DRC ran on the command's default draw of windows at each level, in each
   whole run.
