@@ -492,8 +492,9 @@ and judged the grade, and the sign-off command's release bars judged each
 of its levels (Altmuhl-MF run records, release 1.1). The grade's engine
 passed them, and its top failed them on the static drop alone, as release
 1.0's does. Release 1.0's layouts were built again in the same checkout
-with the same checksums, but its ``make signoff`` was not run again there
-for lack of time, which the record states.
+with the same checksums, and its ``make signoff`` there gave every figure
+of release 1.0's runs again, its engine SIGNOFF PASS and its top SIGNOFF
+OPEN on the static drop row alone.
 
 12. 1300 MHz grade
 ==================

@@ -80,6 +80,8 @@ g1300-so-engine-3 mf_engine  sign-off     +25.6    0       +12.3   -          0 
 g1300-so-top-4    altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
 g1300-rel-1       mf_engine  release bars +25.6    0       +12.3   -          0      -             ``release-1.1.rst``, PASS
 g1300-rel-1       altmuhl_mf release bars +31.2    0       +17.6   -          0      -             ``release-1.1.rst``, FAIL on ir
+rel11-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.1.rst``, PASS
+rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -168,5 +170,7 @@ GRADE=1300 signoff`` ran the whole runs g1300-so-engine-3 (SIGNOFF PASS)
 and g1300-so-top-4 (SIGNOFF OPEN on the drop row) in 80 minutes, ``make
 GRADE=1300 handoff`` wrote the grade's views, and the release bars (g1300-rel-1)
 passed the engine and failed the top on the drop row alone. Release 1.0's
-layouts were rebuilt there with their checksums, but its ``make signoff``
-was not run again.
+``make signoff`` then ran in the same clone at the same commit: its whole
+runs rel11-so-engine (SIGNOFF PASS) and rel11-so-top (SIGNOFF OPEN on the
+drop row, which the fault of its 'tool:' row still explains) gave every
+figure of so-engine-5, so-top-5 and flat-3 again, in 69 minutes.

@@ -18,12 +18,13 @@ release bars, as release 1.0's does. The top is therefore not signed off at
 this grade either, and the project's drop check stands in for the
 command's.
 
-Release 1.0's ``make signoff`` was not run in this procedure. Whole runs of
+Release 1.0's ``make signoff`` ran last, in the same clone at the same
+commit with no file changed, once the grade's steps had ended. Whole runs of
 the two levels cannot share the machine's 48 GB (runs g1300-so-top-1 and
--2), so the procedure's seven whole runs would have taken about five hours
-one after another, more than the session had left. Release 1.0's part was
-therefore reduced to its layout build, whose results it compares with
-release 1.0's (section 2). This step of the release stays open.
+-2), so the procedure's whole runs went one after another, and this last
+step could not start within the session that ran the others. Its engine
+gave SIGNOFF PASS and its top SIGNOFF OPEN on the drop row alone, with
+every figure equal to release 1.0's (section 2).
 
 1. Steps, times and verdicts
 ============================
@@ -44,6 +45,14 @@ release 1.0 layout, beside the first step 7 min    both levels to the ECO stage
 ``make GRADE=1300 handoff``               1.3 min  every view of both levels, exit 0
 ``--release``, ``mf_engine-1300``         20 min   SIGNOFF PASS, 29 checks passed
 ``--release``, ``altmuhl_mf-1300``        42 min   SIGNOFF FAIL, 29 passed, ir failed
+release 1.0 engine, partial record run    15 min   SIGNOFF PARTIAL, 7 passed, 11 figures equal
+release 1.0 top, partial record run       -        stopped unfinished at the session's end
+``make signoff`` (release 1.0)            69 min   both levels judged, see section 2
+- layouts up to date                      0 min    the layouts built beside the first step
+- engine whole run (rel11-so-engine)      21 min   SIGNOFF PASS, 29 checks passed
+- top whole run (rel11-so-top)            40 min   SIGNOFF OPEN, 29 passed, ir open
+- project checks, split, spread           8 min    checks pass; ``ir-split`` fails;
+                                                   ``ir-spread`` passes
 ========================================= ======== =============================================
 
 ``make GRADE=1300 signoff`` ended with exit status 2, because its ``make
@@ -71,14 +80,40 @@ own.
 
 Release 1.0's layouts, built in the same clone without ``GRADE``, have
 release 1.0's checksums: ECO DEF ``a9f3a6f0`` (engine) and ``b37e8c3e``
-(top), netlists ``e366033d`` and ``5ce16819``. Its whole runs were not
-repeated. In their place the engine's release configuration was run in the
-clone on those layouts with the constraints that now also hold the grade
-(``--only size,placement,slack,sdc,exceptions,constrained,record``, 15
-minutes): every check passed, and the record check found all 11 figures
-that these checks give equal to release 1.0's rows (setup +30.5 ps, hold
-+11.9 ps, 67,634 cells, 61,298 um2). The same run of the top was stopped
-unfinished at the end of the session (``signoff/reports/mf_engine.rel11-record.txt``).
+(top), netlists ``e366033d`` and ``5ce16819``. Before its ``make signoff``
+ran, the engine's release configuration was run on those layouts with the
+constraints that now also hold the grade (``--only
+size,placement,slack,sdc,exceptions,constrained,record``, 15 minutes):
+every check passed, and all 11 figures that these checks give equalled
+release 1.0's rows (``signoff/reports/mf_engine.rel11-record.txt``). The
+same run of the top was stopped unfinished at the end of that session.
+
+Release 1.0's ``make signoff`` in the clone then gave the figures of
+release 1.0's runs so-engine-5, so-top-5 and flat-3 without a change
+(``signoff/reports/mf_engine.full-7.txt`` and ``altmuhl_mf.full-7.txt``):
+
+=========================== ============================== ===================================
+Figure                      mf_engine (rel11-so-engine)    altmuhl_mf (rel11-so-top)
+=========================== ============================== ===================================
+Verdict                     SIGNOFF PASS, 29 passed        SIGNOFF OPEN, 29 passed, ir open
+Record check                17 of 17 rows                  18 of 18 rows
+Setup slack, slow corner    +30.5 ps                       +60.6 ps
+Hold slack, fast corner     +11.9 ps                       +17.8 ps
+Power, workload             152.0 mW (estimate)            622.0 mW (estimate)
+Static drop, command        0.72% VDD, 0.75% VSS           9.68% VDD, 9.21% VSS (open)
+Static drop, own check      -                              0.952% VDD, 0.930% VSS (estimate)
+Cells after synthesis       67,634                         30,102
+=========================== ============================== ===================================
+
+Its project checks passed: script self-tests, four-state reset run,
+latencies of 5 and 5 cycles and 5.28 cycles a step, SLVT 6.1% and 0.0%,
+scan shift through all 8 engine and 37 top chains, flat timing in both
+modes at both corners (setup +30.4 ps, hold +12.4 ps) and the well check.
+``make ir-split`` failed on the command's top figure, as it is meant to, so
+``make signoff`` ended with exit status 2, as it does at the grade. The
+mutant survivors were engine 3, 102 and 105 and top 14, 18 and 26, as in
+release 1.0. The top's static drop row is the 'tool:' row of release 1.0,
+which this run tried again with the same command: the fault holds.
 
 ``make GRADE=1300 handoff`` wrote the grade's views with the following
 SHA-256 checksums (``build/grade-1300/handoff/SHA256SUMS``). Every view but
@@ -113,8 +148,7 @@ working tree before the release.
 3. Not run
 ==========
 
-- Release 1.0's ``make signoff`` (its whole runs and checks at the release
-  commit) was not run, for the reason given above, and the top's partial
-  record run was stopped unfinished.
+- The top's partial record run of release 1.0 was stopped unfinished; the
+  whole run rel11-so-top took its place.
 - DRC ran on the command's default draw of windows at each level, in each
   whole run.
