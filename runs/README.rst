@@ -82,6 +82,7 @@ g1300-rel-1       mf_engine  release bars +25.6    0       +12.3   -          0 
 g1300-rel-1       altmuhl_mf release bars +31.2    0       +17.6   -          0      -             ``release-1.1.rst``, FAIL on ir
 rel11-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.1.rst``, PASS
 rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
+g1300-ir-retry    altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -174,3 +175,8 @@ passed the engine and failed the top on the drop row alone. Release 1.0's
 runs rel11-so-engine (SIGNOFF PASS) and rel11-so-top (SIGNOFF OPEN on the
 drop row, which the fault of its 'tool:' row still explains) gave every
 figure of so-engine-5, so-top-5 and flat-3 again, in 69 minutes.
+
+Run g1300-ir-retry tried the grade's drop row again with the same command
+(``--only power,ir`` on the layout of g1300-so-top-4,
+``signoff/reports/altmuhl_mf-1300.ir-retry.txt``): 647.8 mW and 10.00% on
+VDD and 9.40% on VSS, the figures of the row, so its 'tool:' cause holds.
