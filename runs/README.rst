@@ -180,3 +180,6 @@ Run g1300-ir-retry tried the grade's drop row again with the same command
 (``--only power,ir`` on the layout of g1300-so-top-4,
 ``signoff/reports/altmuhl_mf-1300.ir-retry.txt``): 647.8 mW and 10.00% on
 VDD and 9.40% on VSS, the figures of the row, so its 'tool:' cause holds.
+
+Run ci-9 is the CI target on commit ``7039166``, with release 1.1's last
+records, in a clean clone on all 15 cores. It passed in 30 minutes.
