@@ -83,6 +83,7 @@ g1300-rel-1       altmuhl_mf release bars +31.2    0       +17.6   -          0 
 rel11-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.1.rst``, PASS
 rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
 g1300-ir-retry    altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
+ci-10             both       CI           -        -       -       -          -      -             failed: disk full after 253 s
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -183,3 +184,13 @@ VDD and 9.40% on VSS, the figures of the row, so its 'tool:' cause holds.
 
 Run ci-9 is the CI target on commit ``7039166``, with release 1.1's last
 records, in a clean clone on all 15 cores. It passed in 30 minutes.
+
+Run ci-10 is the CI run of the landing on commit ``c011c49``. It failed after
+253 seconds, with no change of the design in it: the machine's disk was
+full (``No space left on device`` while the grade's engine wrote its final
+netlist, and in the engine's mutant run). The project's own working clones
+under the machine's cache, the release 1.1 clone of 52 GB and two CI clones
+of 20 GB each, had left 2.6 GB free. They were removed, which left 97 GB
+free, and ``.ci/run`` now checks the free space before the build and stops
+at once below 24 GB (``CI_MIN_FREE_GB``). That check was seen to fail with
+``CI_MIN_FREE_GB=1000`` (96 GB free).
