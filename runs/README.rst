@@ -84,6 +84,7 @@ rel11-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0 
 rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
 g1300-ir-retry    altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
 ci-10             both       CI           -        -       -       -          -      -             failed: disk full after 253 s
+ci-11             both       CI           -        -       -       -          -      -             clean clone, 29 minutes, passed
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -194,3 +195,7 @@ of 20 GB each, had left 2.6 GB free. They were removed, which left 97 GB
 free, and ``.ci/run`` now checks the free space before the build and stops
 at once below 24 GB (``CI_MIN_FREE_GB``). That check was seen to fail with
 ``CI_MIN_FREE_GB=1000`` (96 GB free).
+
+Run ci-11 is the CI target on commit ``b9ac6a4``, the first with the disk
+check, in a clean clone on all 15 cores with 96 GB free. It passed in 29
+minutes and left 20 GB in its clone, which was then removed.
