@@ -109,6 +109,7 @@ ENGINE = {
     "macro": "fakeram_256x128",
     "utilization": 0.62,
     "spine_density": 0.50,          # at the floorplan, before scan, tree and repair
+    "spine_density_max": 0.55,      # with a given core width
     "band_height": 40.0,
     "channel_min": 10.0,
     "halo": 2.0,
@@ -196,6 +197,18 @@ def engine(args):
     if channel < ENGINE["channel_min"]:
         channel = ENGINE["channel_min"]
     core_width = snap_up(macro_span + 4 * channel + spine_width, SITE_WIDTH)
+
+    # A given core width holds the outline and pins of an earlier build, and
+    # the spine then takes its cells at a higher density. The 1300 MHz grade
+    # uses it to keep release 1.0's engine abstract and top pins.
+    if args.core_width is not None:
+        fixed = snap_up(args.core_width, SITE_WIDTH)
+        if abs(fixed - args.core_width) > 1e-6:
+            sys.exit(f"floorplan.py: core width {args.core_width} um is not a whole number of sites")
+        spine_room = fixed - macro_span - 4 * channel - halo
+        if spine_room * core_height * ENGINE["spine_density_max"] < spine_area:
+            sys.exit(f"floorplan.py: core width {args.core_width} um leaves the spine too little room")
+        core_width = fixed
 
     margin = ENGINE["margin"]
     core = (margin, margin, margin + core_width, margin + core_height)
@@ -661,7 +674,10 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core-width", type=float, help="engine core width in um")
     args = parser.parse_args()
+    if args.core_width is not None and args.level != "engine":
+        parser.error("--core-width sets the engine's core only")
     {"engine": engine, "top": top}[args.level](args)
 
 

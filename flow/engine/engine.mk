@@ -64,10 +64,17 @@ ENGINE_FLOORPLAN_INPUTS := $(ENGINE_SYNTH_NETLIST) $(ENGINE_SDC) \
 	$(ENGINE_DIR)/floorplan_hook.tcl $(ENGINE_DIR)/tapcell.tcl $(ENGINE_DIR)/pdn.tcl \
 	$(ROOT)/flow/common/scan_swap.tcl
 
+# Core width in um, empty to size the core from the synthesized cells. The
+# 1300 MHz grade keeps release 1.0's width, so that its engine abstract and
+# the top's south pins are the release's.
+ENGINE_CORE_WIDTH_1300 := 289.278
+ENGINE_CORE_WIDTH      ?= $(ENGINE_CORE_WIDTH_$(GRADE))
+
 $(ENGINE_BUILD)/floorplan/inputs.sha: $(ENGINE_SYNTH_NETLIST) engine-force
 	@mkdir -p $(ENGINE_PLAN)
 	$(PYTHON) $(ROOT)/flow/floorplan.py engine --netlist $(ENGINE_SYNTH_NETLIST) \
-	  $(addprefix --lef ,$(ENGINE_LEFS)) --out $(ENGINE_PLAN) > $(ENGINE_PLAN)/floorplan.txt \
+	  $(addprefix --lef ,$(ENGINE_LEFS)) $(if $(ENGINE_CORE_WIDTH),--core-width $(ENGINE_CORE_WIDTH)) \
+	  --out $(ENGINE_PLAN) > $(ENGINE_PLAN)/floorplan.txt \
 	  || { cat $(ENGINE_PLAN)/floorplan.txt; exit 1; }
 	$(call engine_stamp,$@,$(ENGINE_FLOORPLAN_INPUTS))
 
