@@ -6,7 +6,10 @@ CHECKS_BUILD := $(BUILD)/checks
 CHECKS_RTL   := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv))
 
 .PHONY: checks xcheck latency long-job vtmix selftests ir-split well-taps ir-spread
-checks: selftests xcheck latency long-job vtmix scan flat-timing well-taps
+checks: selftests xcheck latency long-job vtmix scan flat-timing well-taps release-pins
+
+# South pins and engine abstract against release 1.0
+include checks/pins.mk
 
 # ==========================================================================
 # Simulation checks
@@ -52,6 +55,7 @@ selftests:
 	$(PYTHON) scripts/ir_split.py --selftest
 	$(PYTHON) scripts/well_taps.py --selftest
 	$(PYTHON) scripts/ir_spread.py --selftest
+	$(PYTHON) scripts/release_pins.py --selftest
 	$(PYTHON) -m unittest discover -s tests/triage -q
 
 # ==========================================================================
