@@ -32,8 +32,9 @@ FLAT_INPUTS = $(FLAT_TOP_LAYOUT)/altmuhl_mf.v $(FLAT_ENGINE_LAYOUT)/mf_engine.v 
 
 # Every session reports setup and hold. A missing input, engine views of
 # another stage, an input that changes during the run, a failed session, a
-# report without its figures or its closing line, a missing path file or a
-# negative slack in any mode or corner fails the check.
+# report without its figures or its closing line, a clock without a port
+# reference register of the top's own, a missing path file or a negative
+# slack in any mode or corner fails the check.
 .PHONY: flat-timing
 flat-timing:
 	@rm -rf $(FLAT_BUILD)
@@ -69,7 +70,7 @@ flat-timing:
 	          || { echo "flat: the $$session session failed"; grep -v STA-0198 $(FLAT_BUILD)/$$session.log | tail -20; status=1; }; \
 	        sed -n '/^flat: /,$$p' $(FLAT_BUILD)/$$session.log > $(FLAT_BUILD)/$$session.rpt; \
 	        echo "flat: $$session session took $$(( $$(date +%s) - start )) s"; \
-	        grep -E '^flat: (mode|corner|unannotated drivers|engine|u_engine|clock)' $(FLAT_BUILD)/$$session.rpt; \
+	        grep -E '^flat: (mode|corner|unannotated drivers|reference|engine|u_engine|clock)' $(FLAT_BUILD)/$$session.rpt; \
 	        missing=$$(sed -n 's/^flat: unannotated drivers with loads \([0-9]*\).*/\1/p' $(FLAT_BUILD)/$$session.rpt); \
 	        if test -z "$$missing" || test $$missing -gt $(FLAT_UNANNOTATED_LIMIT); then \
 	          echo "flat: $$session session has $${missing:-an unknown number of} unannotated drivers with loads"; \
@@ -106,6 +107,8 @@ flat-timing:
 	        done; \
 	      done; \
 	      for clock in $(FLAT_CLOCKS); do \
+	        grep -Eq "^flat: reference $$clock [^/ ]+/[^/ ]+ at -?[0-9.]+ ps, top mean " $$report \
+	          || { echo "flat: no port reference of the top's own for $$clock in the $$session session"; status=1; }; \
 	        for check in setup hold; do \
 	          grep -Eq "^flat: clock $$clock $$check -?[0-9.]+ ps from " $$report \
 	            || { echo "flat: no $$check figure for $$clock in the $$session session"; status=1; }; \

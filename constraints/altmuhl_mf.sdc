@@ -78,9 +78,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 set_max_transition 320.0 [current_design]
 
+# Port delays count from the register nearest the mean clock arrival of the
+# top's own registers. A flat session also times the engines' registers,
+# which at_mean_arrival would count, so it gives that register through its
+# own top_port_reference.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set apb  [at_mean_arrival apb_clk]
+if {[info commands ::top_port_reference] ne ""} {
+  set core [::top_port_reference core_clk]
+  set apb  [::top_port_reference apb_clk]
+} else {
+  set core [at_mean_arrival core_clk]
+  set apb  [at_mean_arrival apb_clk]
+}
 
 # ==========================================================================
 # core_clk: ingress and egress streams (south edge)

@@ -43,9 +43,106 @@ if {[lsort $copies] ne [lsort $engines]} {
   exit 1
 }
 
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach name $engines {
+  read_spef -path $name $::env(FLAT_ENGINE_SPEF)
+}
+
+# A driver counts as unannotated only when its net has a load. Unused
+# outputs of adder cells (CON, SN) drive nets that the extraction leaves
+# out, and they time nothing.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unloaded 0
+set missing  {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {![string match " *" $line] || $name eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set loads 0
+  if {$pin ne ""} {
+    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] eq "input"} {
+        incr loads
+      }
+    }
+  }
+  if {$pin eq "" || $loads > 0} {
+    lappend missing $name
+  } else {
+    incr unloaded
+  }
+}
+puts "flat: unannotated drivers with loads [llength $missing], without loads $unloaded"
+foreach name $missing {
+  puts "flat: unannotated $name"
+}
+
+# ==========================================================================
+# Port reference
+# ==========================================================================
+
+# The top's port delays count from the register nearest the mean clock
+# arrival of the top's own registers, as in the top's sign-off, where the
+# engines are macros. Here the engines' registers are timed as well, so the
+# constraints take the register from this procedure instead of
+# at_mean_arrival. Clock gates are left out, as there.
+proc top_port_reference {clock} {
+  global engines
+  set rise [lindex [[get_clocks $clock] waveform] 0]
+  set times {}
+  set every {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {get_property $out is_clock}]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+      continue
+    }
+    set time [expr {($early + $late) / 2 - $rise}]
+    lappend every $time
+    set name [get_full_name $pin]
+    if {[lsearch -exact $engines [lindex [split $name /] 0]] < 0} {
+      lappend times [list $name $time]
+    }
+  }
+  if {![llength $times]} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $times {lindex $entry 1}]] / [llength $times]}]
+  set ranked [lmap entry $times {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name time
+  set ::port_reference($clock) [list $name $time $mean [llength $times] \
+    [expr {[tcl::mathop::+ {*}$every] / [llength $every]}] [llength $every]]
+  return [list -clock $clock -reference_pin [get_pins $name]]
+}
+
 set ::SIGNOFF_MODE      $mode
 set ::clock_tree_built  1
 read_sdc $::env(FLAT_SDC)
+
+foreach clock {core_clk apb_clk} {
+  if {![info exists ::port_reference($clock)]} {
+    puts "flat: the constraints took no port reference of $clock from the session"
+    exit 1
+  }
+  lassign $::port_reference($clock) name time mean count every_mean every_count
+  puts [format "flat: reference %s %s at %.1f ps, top mean %.1f ps of %d registers, mean of all %d %.1f ps" \
+    $clock $name $time $mean $count $every_count $every_mean]
+}
 
 # The SRAM has a typical view only. The engine's own constraints derate it
 # by 10%, and the top's constraints hold no SRAM, so it is set here again.
@@ -122,48 +219,6 @@ foreach {label pins value} $checks {
 if {$faults > 0} {
   puts "flat: the constraints do not give mode $mode"
   exit 1
-}
-
-# ==========================================================================
-# Parasitics
-# ==========================================================================
-
-read_spef $::env(FLAT_TOP_SPEF)
-foreach name $engines {
-  read_spef -path $name $::env(FLAT_ENGINE_SPEF)
-}
-
-# A driver counts as unannotated only when its net has a load. Unused
-# outputs of adder cells (CON, SN) drive nets that the extraction leaves
-# out, and they time nothing.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-set unloaded 0
-set missing  {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {![string match " *" $line] || $name eq ""} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  set loads 0
-  if {$pin ne ""} {
-    foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
-      if {[get_property $other direction] eq "input"} {
-        incr loads
-      }
-    }
-  }
-  if {$pin eq "" || $loads > 0} {
-    lappend missing $name
-  } else {
-    incr unloaded
-  }
-}
-puts "flat: unannotated drivers with loads [llength $missing], without loads $unloaded"
-foreach name $missing {
-  puts "flat: unannotated $name"
 }
 
 # ==========================================================================
