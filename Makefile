@@ -38,6 +38,10 @@ include tools/checks_sim.mk
 # Views of both levels for chip integration
 -include flow/handoff.mk
 
+# Functional ECO 1 on the routed top
+include flow/patch1.mk
+include tools/patch1.mk
+
 # Project checks beside sign-off
 include checks/checks.mk
 include checks/scan.mk

@@ -13,6 +13,11 @@ holds the configuration of every context. This document gives everything that
 is visible at the ports of the top level ``altmuhl_mf`` and of the hardened
 partition ``mf_engine``, fully enough to verify the design from it.
 
+Release 1.0 and its 1300 MHz grade (release 1.1) are described as built.
+Functional ECO 1 (release 1.2) adds the credit-stall flags of section 5.4 and
+changes the ID register. Its additions are marked "ECO 1" where they appear.
+No port, pin or timing of the ports changes with it.
+
 1. Top-level ports
 ==================
 
@@ -295,9 +300,10 @@ registers are listed in the following table.
 ============== ============= ==== ========== =============================================
 Address        Name          Type Reset      Content
 ============== ============= ==== ========== =============================================
-0x000          ID            RO   0x4D460001 identification
+0x000          ID            RO   see below  identification
 0x004          STATUS        RO   0          [0] core up, [1] stream open, [31:16] CFG_PENDING
 0x008          SNAPSHOT      RO   0          [15:0] CTX_BUSY; a read takes a new snapshot
+0x00C          STALL         RO   0          [15:0] CTX_STALL at the last snapshot (ECO 1)
 0x040 + 8k     STEPS(k)      RO   0          steps of engine ``k`` at the last snapshot
 0x044 + 8k     CYCLES(k)     RO   0          busy cycles of engine ``k`` at the last snapshot
 0x100 + 32c    CTX_CTRL(c)   RW   0x1        [0] enable of context ``c``
@@ -308,6 +314,10 @@ Address        Name          Type Reset      Content
 0x114 + 32c    REP1(c)       RW   4          [12:0] initial repeat offset 1, 1 to 8,191
 0x118 + 32c    REP2(c)       RW   8          [12:0] initial repeat offset 2, 1 to 8,191
 ============== ============= ==== ========== =============================================
+
+ID reads 0x4D460001 in release 1.0 and its 1300 MHz grade, and 0x4D460002
+with ECO 1. Bits 15:0 are the revision. Without ECO 1, address 0x00C is
+unlisted and reads 0.
 
 5.1 Saturation
 --------------
@@ -341,7 +351,35 @@ since the core reset in which any of the engine's contexts was busy.
 
 A read of SNAPSHOT, STEPS or CYCLES while the core is not up completes with
 ``apb_pslverr`` set and read data 0. A snapshot that is in progress when a
-core reset starts completes in the same way.
+core reset starts completes in the same way. With ECO 1 the same holds for
+STALL.
+
+5.4 Credit-stall flags (ECO 1)
+------------------------------
+
+A beat sent for a context without credit holds up every context at the south
+port (section 2.2). The flags ``CTX_STALL`` show which context did so. The
+core keeps one flag per context. Flag ``c`` is set when the credit counter of
+context ``c`` counts a beat, in the cycle after the beat is accepted (section
+2.2), and the count falls below zero. That is, the beat was accepted while the
+context's credit was zero or below, after any credit returned in the same
+cycle. Such a beat waits at the south port register until the context has
+credit again. A source that sends only as section 2.2 allows never sets a
+flag. Flags of several events between two snapshots simply stay set.
+
+A read of SNAPSHOT copies the core flags in the same core clock edge as the
+busy flags and counters, and clears in that edge the flags that it copied.
+A flag whose event falls in the cycle of the copy is set again in that edge,
+so the event appears in the next snapshot. Every event therefore appears in
+exactly one snapshot, the first whose copy is taken after the event, and is
+never lost or counted twice. STALL returns the flags of the last snapshot,
+and reading it takes no new snapshot.
+
+A core reset clears the core flags. The copy on the APB side keeps the last
+snapshot, as STEPS and CYCLES do, and STALL completes with ``apb_pslverr`` and
+read data 0 while the core is not up. An APB reset clears the copy to 0 and
+leaves the core flags as they are, so the first snapshot after it returns
+every event since the last snapshot before it.
 
 6. Resets
 =========
@@ -418,6 +456,25 @@ every engine in mid-traffic. The first input that an engine sees after its
 reset is a configuration update, once every engine has cleared its head
 tables, and its first beat comes only after the stream opens.
 
+ECO 1 adds the run ``stall_flags`` for the flags of section 5.4 and their
+resets. Its checks are listed in the following table.
+
+========= ======================= ================ ===========================================
+Reset     Test                    Run              What is checked
+========= ======================= ================ ===========================================
+none      flag set and copied     ``stall_flags``  A beat without credit sets the flag of its
+                                                   context, for several contexts, and contexts
+                                                   sent within their credit stay clear.
+none      copy and clear          ``stall_flags``  An event in the cycle of a snapshot's copy
+                                                   appears in exactly one of two snapshots.
+core      alone in mid-traffic    ``stall_flags``  The reset clears the core flags, and STALL
+                                                   completes with ``apb_pslverr`` meanwhile.
+APB       alone in mid-traffic    ``stall_flags``  The core flags are kept, and the first
+                                                   snapshot after the reset returns them.
+both      first-cycle access      ``stall_flags``  A read of STALL in the first cycle after
+                                                   each reset.
+========= ======================= ================ ===========================================
+
 7. Shared resources and ordering
 ================================
 
@@ -445,6 +502,10 @@ outcome, are as follows.
   their order, and the order between contexts is free.
 - APB during a crossing: a configuration write waits (section 5.2), and a
   snapshot read waits (section 5.3). Two writes to one context never merge.
+- Credit-stall flags (ECO 1): a stall event and a snapshot's copy in one
+  cycle. The copy takes the flags as they were before the cycle and the event
+  sets its flag after the clear, so it appears in the next snapshot (section
+  5.4). A core reset in the same cycle clears the flag.
 
 8. Engine ports
 ===============

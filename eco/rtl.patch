@@ -1,0 +1,210 @@
+diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
+--- a/rtl/altmuhl_mf.sv
++++ b/rtl/altmuhl_mf.sv
+@@ -109,8 +109,10 @@
+   // Core side
+   // ------------------------------------------------------------------------
+ 
+-  logic core_up;
+-  logic stream_open;
++  logic        core_up;
++  logic        stream_open;
++  logic [15:0] stall_flags;
++  logic        stall_clear;
+ 
+   mf_distributor u_distributor (
+     .clk              (clk),
+@@ -123,6 +125,8 @@
+     .s_axis_tvalid    (s_axis_tvalid),
+     .s_axis_tready    (s_axis_tready),
+     .s_axis_ctx_ready (s_axis_ctx_ready),
++    .stall_flags      (stall_flags),
++    .stall_clear      (stall_clear),
+     .in_valid         (in_valid),
+     .in_ready         (in_ready),
+     .in_ctx           (in_ctx),
+@@ -160,6 +164,7 @@
+   logic [15:0]       snap_busy;
+   logic [3:0][31:0]  snap_steps;
+   logic [3:0][31:0]  snap_cycles;
++  logic [15:0]       snap_stall;
+ 
+   mf_apb_regs u_apb_regs (
+     .clk          (apb_pclk),
+@@ -183,7 +188,8 @@
+     .snap_done    (snap_done),
+     .snap_busy    (snap_busy),
+     .snap_steps   (snap_steps),
+-    .snap_cycles  (snap_cycles)
++    .snap_cycles  (snap_cycles),
++    .snap_stall   (snap_stall)
+   );
+ 
+   mf_cfg_cross u_cfg_cross (
+@@ -214,6 +220,7 @@
+     .snap_busy       (snap_busy),
+     .snap_steps      (snap_steps),
+     .snap_cycles     (snap_cycles),
++    .snap_stall      (snap_stall),
+     .clk             (clk),
+     .rst_n           (core_reset[3]),
+     .stream_open     (stream_open),
+@@ -221,6 +228,8 @@
+     .sts_busy        (sts_busy),
+     .sts_steps       (sts_steps),
+     .sts_cycles      (sts_cycles),
++    .sts_stall       (stall_flags),
++    .stall_clear     (stall_clear),
+     .core_up         (core_up)
+   );
+ 
+diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
+--- a/rtl/mf_apb_regs.sv
++++ b/rtl/mf_apb_regs.sv
+@@ -28,10 +28,11 @@
+   input  logic              snap_done,
+   input  logic [15:0]       snap_busy,
+   input  logic [3:0][31:0]  snap_steps,
+-  input  logic [3:0][31:0]  snap_cycles
++  input  logic [3:0][31:0]  snap_cycles,
++  input  logic [15:0]       snap_stall
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h4D46_0001;
++  localparam logic [31:0] ID_VALUE = 32'h4D46_0002;
+ 
+   // Field positions in a context word: lowest bit and width
+   localparam int FIELDS = 7;
+@@ -50,6 +51,7 @@
+   logic       is_id;
+   logic       is_status;
+   logic       is_snapshot;
++  logic       is_stall;
+   logic       is_counter;
+   logic       is_context;
+   logic [3:0] context_index;
+@@ -63,6 +65,7 @@
+   assign is_id          = aligned && paddr[11:2] == 10'h000;
+   assign is_status      = aligned && paddr[11:2] == 10'h001;
+   assign is_snapshot    = aligned && paddr[11:2] == 10'h002;
++  assign is_stall       = aligned && paddr[11:2] == 10'h003;
+   assign is_counter     = aligned && paddr[11:5] == 7'h02;
+   assign is_context     = aligned && paddr[11:10] == 2'b00 && paddr[9] != paddr[8] && paddr[4:2] != 3'd7;
+   assign context_index  = {paddr[9], paddr[7:5]};
+@@ -81,7 +84,7 @@
+   logic error;
+ 
+   assign context_stall = is_context && cfg_pending[context_index] && core_up;
+-  assign status_error  = (is_snapshot || is_counter) && !core_up;
++  assign status_error  = (is_snapshot || is_stall || is_counter) && !core_up;
+   assign snap_request  = access && !pwrite && is_snapshot && core_up;
+ 
+   always_comb begin
+@@ -124,6 +127,8 @@
+       read_value = {cfg_pending, 14'd0, stream_open, core_up};
+     if (is_snapshot)
+       read_value = {16'd0, snap_busy};
++    if (is_stall)
++      read_value = {16'd0, snap_stall};
+     if (is_counter)
+       read_value = paddr[2] ? snap_cycles[counter_engine] : snap_steps[counter_engine];
+     if (is_context)
+diff -ru a/rtl/mf_distributor.sv b/rtl/mf_distributor.sv
+--- a/rtl/mf_distributor.sv
++++ b/rtl/mf_distributor.sv
+@@ -14,6 +14,8 @@
+   input  logic                s_axis_tvalid,
+   output logic                s_axis_tready,
+   output logic [15:0]         s_axis_ctx_ready,
++  output logic [15:0]         stall_flags,
++  input  logic                stall_clear,
+ 
+   output logic [3:0]          in_valid,
+   input  logic [3:0]          in_ready,
+@@ -199,6 +201,27 @@
+   end
+ 
+   // ------------------------------------------------------------------------
++  // Credit-stall flags
++  // ------------------------------------------------------------------------
++
++  // A beat counted while its context has no credit sets the context's flag.
++  // A snapshot copies the flags and clears them in the same edge, and an
++  // event of that cycle sets its flag again for the next snapshot.
++  logic [15:0] stall_event;
++
++  always_comb begin
++    for (int c = 0; c < 16; c++)
++      stall_event[c] = accept_take[c] && taken_credit[c][6];
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      stall_flags <= '0;
++    else
++      stall_flags <= (stall_clear ? 16'd0 : stall_flags) | stall_event;
++  end
++
++  // ------------------------------------------------------------------------
+   // Byte count and spine foot
+   // ------------------------------------------------------------------------
+ 
+diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
+--- a/rtl/mf_status_cross.sv
++++ b/rtl/mf_status_cross.sv
+@@ -13,6 +13,7 @@
+   output logic [15:0]      snap_busy,
+   output logic [3:0][31:0] snap_steps,
+   output logic [3:0][31:0] snap_cycles,
++  output logic [15:0]      snap_stall,
+ 
+   input  logic             clk,
+   input  logic             rst_n,
+@@ -21,6 +22,8 @@
+   input  logic [15:0]      sts_busy,
+   input  logic [3:0][31:0] sts_steps,
+   input  logic [3:0][31:0] sts_cycles,
++  input  logic [15:0]      sts_stall,
++  output logic             stall_clear,
+   output logic             core_up
+ );
+ 
+@@ -95,6 +98,7 @@
+   logic [15:0]      hold_busy;
+   logic [3:0][31:0] hold_steps;
+   logic [3:0][31:0] hold_cycles;
++  logic [15:0]      hold_stall;
+ 
+   mf_sync #(
+     .RESET_VAL (1'b1)
+@@ -105,7 +109,8 @@
+     .q     (core_request)
+   );
+ 
+-  assign serve = core_request && armed && core_up;
++  assign serve       = core_request && armed && core_up;
++  assign stall_clear = serve;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -128,6 +133,7 @@
+     hold_busy   <= sts_busy;
+     hold_steps  <= sts_steps;
+     hold_cycles <= sts_cycles;
++    hold_stall  <= sts_stall;
+   end
+ 
+   // ------------------------------------------------------------------------
+@@ -149,10 +155,12 @@
+       snap_busy   <= '0;
+       snap_steps  <= '0;
+       snap_cycles <= '0;
++      snap_stall  <= '0;
+     end else begin
+       snap_busy   <= hold_busy;
+       snap_steps  <= hold_steps;
+       snap_cycles <= hold_cycles;
++      snap_stall  <= hold_stall;
+     end
+   end
+ 
