@@ -372,9 +372,10 @@ hold on both clocks, and 5% on-chip variation. The die's clock jitter
 belongs in its own constraints.
 
 Each clock pin drives a tree inside the block. The port budgets of section
-8 count from the mean arrival of the clock at the block's registers, not
-from the pin. The die must therefore clock the neighbours' registers about
-one insertion delay after it clocks the block's pin. The mean arrival at
+8 count from the mean arrival of the clock at the top's own registers
+(section 8.1), not from the pin. The die must therefore clock the
+neighbours' registers about one insertion delay after it clocks the
+block's pin. The mean arrival at
 the top's registers and the skew of the port registers about that mean are
 given in the following table, in ps, at the three corners of sign-off run
 so-top-5. The skew is the largest distance of a port register's clock
@@ -521,11 +522,17 @@ flops in ``func`` (42) and the reset synchronizers' data pins in ``shift``
 8.1 Budgets
 -----------
 
-Every port delay counts from the mean arrival of its clock at the block's
-registers (section 5), and the hand-off constraints name one register for
-it (section 7). The budgets are given in the following table. Every input
-is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, which is
-what the block was timed and signed off with. A larger load must be
+Every port delay of the top counts from the clock pin of one reference
+register of its clock. It is the top's own register whose clock arrival,
+midway between early and late, stands nearest the mean arrival of that
+clock over the top's own registers at the corner timed. The engines'
+registers and the clock gates are not counted. The top's sign-off, where
+the engines are macros, and flat timing, where they are not, choose it in
+each corner's session. The hand-off constraints hold one file for both
+corners and name the register nearest the mean at both (section 7). The
+budgets are given in the following table. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 4 fF, which is what the
+block was timed and signed off with. A larger load must be
 checked against the output slew, which is 283.6 ps at
 ``m_axis_tdata[208]`` at the slow corner with 4 fF, against a limit of
 320 ps (run so-top-5).
