@@ -43,7 +43,7 @@ $(PATCH1_SYNTH)/changed.txt: $(PATCH1_SYNTH)/altmuhl_mf.v $(BUILD)/altmuhl_mf/sy
 	cat $(PATCH1_DIFF)/work/boxes.v.boxes $(PATCH1_SYNTH)/altmuhl_mf.v > $(PATCH1_DIFF)/work/patched.v
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  tools/patch1_diff.yaml > $(PATCH1_DIFF)/job.yaml
-	cd $(realpath $(PATCH1_DIFF)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	cd $$(realpath $(PATCH1_DIFF)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' eqcheck.log; \
 	  test $$status -eq 1 || { echo "changed registers: the checker ended with $$status"; tail -20 eqcheck.log; exit 1; }
 	$(PYTHON) -B scripts/patch_registers.py --report $(PATCH1_DIFF)/report.json \
@@ -74,7 +74,7 @@ patch1-equiv: $(PATCH1_LAYOUT)/altmuhl_mf.odb
 	    -e "s|@CONTROL_RULE@|off|" -e "s|@RESET@|rst_n: 0$(comma) apb_presetn: 0|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	    tools/equiv.yaml > $(PATCH1_EQUIV)/job.yaml
-	cd $(realpath $(PATCH1_EQUIV)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	cd $$(realpath $(PATCH1_EQUIV)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' eqcheck.log || tail -20 eqcheck.log; exit $$status
 
 # ==========================================================================
