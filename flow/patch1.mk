@@ -102,3 +102,26 @@ $(PATCH1_LAYOUT)/altmuhl_mf.gds: $(PATCH1_LAYOUT)/altmuhl_mf.odb $(TOP_ENGINE_GD
 	cp $(PATCH1_RESULTS)/6_final.gds $@
 
 patch1-top: $(PATCH1_LAYOUT)/altmuhl_mf.gds
+
+# ==========================================================================
+# Frozen table
+# ==========================================================================
+
+# The sign-off configuration includes the list of the cells that the stage
+# removed. make patch1-frozen writes it into signoff/, and patch1-frozen-check
+# fails where the committed list differs from the stage's.
+PATCH1_FROZEN := signoff/altmuhl_mf$(GRADE_NAME)-patch1.frozen.toml
+PATCH1_START_DEF := $$build/altmuhl_mf/eco/altmuhl_mf.def
+
+$(PATCH1_LAYOUT)/frozen.toml: $(PATCH1_LAYOUT)/altmuhl_mf.odb scripts/patch_frozen.py
+	$(PYTHON) -B scripts/patch_frozen.py --report $(PATCH1_LAYOUT)/patch1.rpt --start '$(PATCH1_START_DEF)' \
+	  --name $(notdir $(PATCH1_FROZEN)) -o $@
+
+.PHONY: patch1-frozen patch1-frozen-check
+patch1-frozen: $(PATCH1_LAYOUT)/frozen.toml
+	cp $< $(PATCH1_FROZEN)
+
+patch1-frozen-check: $(PATCH1_LAYOUT)/frozen.toml
+	@cmp -s $< $(PATCH1_FROZEN) \
+	  || { echo "patch1: $(PATCH1_FROZEN) differs from the stage's list in $<"; diff $(PATCH1_FROZEN) $< | head -20; exit 1; }
+	@echo "patch1: $(PATCH1_FROZEN) matches the stage"

@@ -2,7 +2,7 @@
 # altmuhl_mf-1300-patch1.toml : sign-off of the 1300 MHz grade's top after ECO 1
 # ==========================================================================
 
-include = ["signoff/altmuhl_mf.limits.toml", "signoff/altmuhl_mf.sources.toml"]
+include = ["signoff/altmuhl_mf.limits.toml", "signoff/altmuhl_mf.sources.toml", "signoff/altmuhl_mf-1300-patch1.frozen.toml"]
 name    = "altmuhl_mf-1300-patch1"
 design  = "$build/patch1/src/altmuhl_mf.json"
 
@@ -19,14 +19,10 @@ gds   = "$build/patch1/layout/altmuhl_mf.gds"
 # ECO 1 against the routed top
 # ==========================================================================
 
-# The start is the routed top as make rebuilds it with the released
-# scripts. Placement keeps every start cell where it stands, apart from
-# the fill and the dead gates that the ECO removes.
-[frozen]
-start  = "$build/altmuhl_mf/eco/altmuhl_mf.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "FILLER*: fill cells are taken out so that the new cells find room, and are placed again around them"
+# The [frozen] table stands in the included file, which make patch1-frozen
+# writes from the ECO stage's list of removed cells. Its start is the
+# routed top as make rebuilds it with the released scripts, and every start
+# cell keeps its place but the dead gates that the stage swept.
 
 # Bounds set from the patch before its first run: 401 copied gates, up to
 # 71 inverters on reused nets and 48 new flops, with room for the repair's
