@@ -148,8 +148,9 @@ def to_verilog(text):
 
 def evaluator(text):
     # Two-valued evaluation of a Liberty function, for tracing
+    # Python's ~ acts on an unbounded two's complement and binds tighter
+    # than & and |, as Liberty's negation does, so the last bit is the value
     code = to_verilog(text).replace("1'b", "")
-    code = code.replace("~", " 1 ^ ")
     names = sorted(set(re.findall(r"[A-Za-z_][\w\[\]]*", code)))
     body = code
     for name in names:

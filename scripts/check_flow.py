@@ -22,6 +22,9 @@ HOLD_PATTERNS = [
 DRC_PATTERN = re.compile(r"Number of violations = (\d+)")
 ECO_DRC_PATTERN = re.compile(r"^eco: router violations after the ECO: (\d+)", re.M)
 ECO_UNCHANGED = re.compile(r"^eco: nothing to place or route", re.M)
+PATCH_AFTER = re.compile(r"^patch1: after\s+setup slow (-?[\d.]+) fast (-?[\d.]+) ps, "
+                         r"hold slow (-?[\d.]+) fast (-?[\d.]+) ps", re.M)
+PATCH_DRC = re.compile(r"^patch1: router violations: (\d+)", re.M)
 
 
 # --------------------------------------------------------------------------
@@ -109,9 +112,26 @@ def judge(level, stage, figures, keys, grade=""):
     return lines, failures
 
 
-def run(build, levels, pending, grade=""):
+def patch_figures(folder):
+    # A functional ECO's stage report: its figures after the last round
+    report = folder / "patch1.rpt"
+    text = report.read_text(errors="replace") if report.exists() else ""
+    after = PATCH_AFTER.findall(text)
+    counts = [int(n) for n in PATCH_DRC.findall(text)]
+    return {
+        "setup": min(float(after[-1][0]), float(after[-1][1])) if after else None,
+        "hold": min(float(after[-1][2]), float(after[-1][3])) if after else None,
+        "drc": counts[-1] if counts and after else None,
+    }
+
+
+def run(build, levels, pending, grade="", patch=None):
     keys = pending_keys(pending)
     failures = []
+    if patch is not None:
+        lines, patch_failures = judge("patch1", "eco", patch_figures(patch), keys, grade)
+        print("\n".join(lines))
+        failures += patch_failures
     for level in levels:
         stage, folder = last_stage(build, level)
         if stage is None:
@@ -162,8 +182,20 @@ def selftest():
         eco_unchanged = run(build, ["blk"], Path(scratch) / "none")
         (eco / "eco.rpt").write_text("eco: level blk\n")
         eco_unread = run(build, ["blk"], Path(scratch) / "none")
+
+        # A functional ECO's report: its last figures, listed or not
+        patch = Path(scratch) / "patch"
+        patch.mkdir()
+        (patch / "patch1.rpt").write_text("patch1: router violations: 0\n"
+                                          "patch1: after   setup slow -3.0 fast 20.0 ps, hold slow 4.0 fast 1.0 ps\n")
+        patch_unlisted = run(build, [], Path(scratch) / "none", patch=patch)
+        pending.write_text("flow-patch1-setup  -3.0 ps\n")
+        patch_listed = run(build, [], pending, patch=patch)
+        (patch / "patch1.rpt").write_text("patch1: router violations: 0\n")
+        patch_unread = run(build, [], Path(scratch) / "none", patch=patch)
     ok = (unlisted == 1 and listed == 0 and other_grade == 1 and grade_listed == 0 and unread == 1
-          and eco_routed == 1 and eco_unchanged == 0 and eco_unread == 1)
+          and eco_routed == 1 and eco_unchanged == 0 and eco_unread == 1
+          and patch_unlisted == 1 and patch_listed == 0 and patch_unread == 1)
     print("SELFTEST " + ("PASS" if ok else "FAIL"))
     return 0 if ok else 1
 
@@ -173,12 +205,13 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--grade", default="", help="suffix of the speed grade in the rows' keys, such as -1300")
+    parser.add_argument("--patch", type=Path, help="folder of a functional ECO's stage report")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("levels", nargs="*", default=["mf_engine", "altmuhl_mf"])
     args = parser.parse_args()
     if args.selftest:
         return selftest()
-    return run(Path(args.build), args.levels, Path(args.pending), args.grade)
+    return run(Path(args.build), args.levels, Path(args.pending), args.grade, args.patch)
 
 
 if __name__ == "__main__":

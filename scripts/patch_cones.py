@@ -69,12 +69,96 @@ def functions_of(libraries, masters):
         if cell is None:
             sys.exit(f"patch cones: no Liberty cell {master}")
         for pin, text in cell.functions.items():
-            code = to_verilog(text).replace("1'b1", "MASK").replace("1'b0", "0").replace("~", "MASK ^ ")
+            # Python's ~ acts on an unbounded two's complement, so the mask
+            # at the end leaves the word's bits
+            code = to_verilog(text).replace("1'b1", "MASK").replace("1'b0", "0")
             names = sorted(set(re.findall(r"[A-Za-z_][\w\[\]]*", code)) - {"MASK"})
             for name in names:
                 code = re.sub(rf"(?<![\w\[]){re.escape(name)}(?![\w\[])", f"values[{name!r}]", code)
             functions[(master, pin)] = eval(f"lambda values, MASK=MASK: ({code}) & MASK")
     return functions
+
+
+# A match is kept only where both nets depend on at most MAX_SUPPORT
+# register outputs and ports together, and agree on every assignment of
+# them. Random words alone let through nets that differ on rare patterns,
+# such as a counter at zero.
+MAX_SUPPORT = 20
+
+
+class Cone:
+    def __init__(self, cells, functions):
+        self.cells = cells
+        self.functions = functions
+        self.driver = {}
+        for name, (master, pins) in cells.items():
+            for pin, net in pins.items():
+                if pin in OUTPUTS and net:
+                    self.driver[net_name(net)] = (name, pin)
+        self.supports = {}
+
+    def leaf(self, net):
+        if net not in self.driver:
+            return ("port", net)
+        name, pin = self.driver[net]
+        master = self.cells[name][0]
+        if STOPS.match(master) or (master, pin) not in self.functions:
+            return ("pin", name, pin)
+        return None
+
+    def inputs(self, net):
+        name, pin = self.driver[net]
+        return {input_pin: net_name(input_net) for input_pin, input_net in self.cells[name][1].items()
+                if input_pin not in OUTPUTS and input_net}
+
+    def support(self, net):
+        if net in self.supports:
+            return self.supports[net]
+        key = self.leaf(net)
+        if key is not None:
+            result = frozenset([key])
+        else:
+            self.supports[net] = frozenset()
+            result = frozenset().union(*[self.support(other) for other in self.inputs(net).values()])
+        self.supports[net] = result
+        return result
+
+    def evaluate(self, net, leaves, mask, memo):
+        if net in memo:
+            return memo[net]
+        key = self.leaf(net)
+        if key is not None:
+            value = leaves[key]
+        else:
+            name, pin = self.driver[net]
+            values = {input_pin: self.evaluate(other, leaves, mask, memo)
+                      for input_pin, other in self.inputs(net).items()}
+            value = self.functions[(self.cells[name][0], pin)](values, mask)
+        memo[net] = value
+        return value
+
+
+def exhaustive_words(keys):
+    count = len(keys)
+    size = 1 << count
+    words = {}
+    for index, key in enumerate(keys):
+        half = 1 << index
+        block = ((1 << half) - 1) << half
+        period = half * 2
+        repeat = ((1 << size) - 1) // ((1 << period) - 1)
+        words[key] = block * repeat
+    return words, (1 << size) - 1
+
+
+def same_function(patched, patched_net, released, released_net, inverted):
+    keys = sorted(patched.support(patched_net) | released.support(released_net), key=repr)
+    if len(keys) > MAX_SUPPORT:
+        return False
+    leaves, mask = exhaustive_words(keys)
+    left = patched.evaluate(patched_net, leaves, mask, {})
+    right = released.evaluate(released_net, leaves, mask, {})
+    return left == (right ^ mask if inverted else right)
 
 
 def signatures(cells, ports, functions, seed_words):
@@ -104,7 +188,7 @@ def signatures(cells, ports, functions, seed_words):
         for input_pin, input_net in pins.items():
             if input_pin not in OUTPUTS and input_net:
                 values[input_pin] = word(net_name(input_net))
-        words[net] = function(values)
+        words[net] = function(values, MASK)
         return words[net]
 
     for net in list(driver):
@@ -168,18 +252,25 @@ def main():
             continue
         if net_name(start_cells[name][1].get(pin, "")) == "":
             continue
-        reusable.setdefault(value, (name, pin))
-        inverted.setdefault(value ^ MASK, (name, pin))
+        reusable.setdefault(value, (name, pin, net))
+        inverted.setdefault(value ^ MASK, (name, pin, net))
 
     # Boundary of a cone: a register, clock gate or macro output, or a port.
     # A register that is new is built by the script as well.
+    patched_cone = Cone(cells, functions)
+    released_cone = Cone(released_cells, functions)
+    checks = Counter()
+
     def boundary(net):
-        match = reusable.get(patched_words.get(net))
-        if match is not None and net in driver and not STOPS.match(cells[driver[net][0]][0]):
-            return ("pin", match[0], match[1])
-        match = inverted.get(patched_words.get(net))
-        if match is not None and net in driver and not STOPS.match(cells[driver[net][0]][0]):
-            return ("inv", match[0], match[1])
+        inner = net in driver and not STOPS.match(cells[driver[net][0]][0])
+        for table, kind in ((reusable, "pin"), (inverted, "inv")):
+            match = table.get(patched_words.get(net)) if inner else None
+            if match is None:
+                continue
+            if same_function(patched_cone, net, released_cone, match[2], kind == "inv"):
+                checks["reused"] += 1
+                return (kind, match[0], match[1])
+            checks["refused"] += 1
         if net in driver:
             name, pin = driver[net]
             if STOPS.match(cells[name][0]):
@@ -267,6 +358,8 @@ def main():
     masters = Counter(cells[name][0] for name in order)
     print(f"patch cones: {len(changed)} changed and {len(new)} new registers, "
           f"{len(order)} cells copied, {len(nets)} nets")
+    print(f"patch cones: {checks['reused']} released nets reused after an exhaustive check, "
+          f"{checks['refused']} random matches refused")
     for master, count in sorted(masters.items()):
         print(f"patch cones:   {count:4d} {master}")
 
