@@ -83,3 +83,18 @@ patch1-equiv: $(PATCH1_LAYOUT)/altmuhl_mf.odb
 
 patch1-bench: patch1-sources
 	$(SIGNOFF) run $(PATCH1_CONFIG) --only lock,design,bench --out $(PATCH1_BUILD)/signoff/bench
+
+# ==========================================================================
+# CI
+# ==========================================================================
+
+# The ECO at the grade that CI builds it for: the patched bench, the stage
+# on the routed top with its router count and slack against signoff/pending,
+# the committed frozen table, and equivalence with the patched RTL
+.PHONY: ci-patch1
+ci-patch1:
+	$(MAKE) patch1-bench
+	$(MAKE) patch1-layout
+	$(MAKE) patch1-flow
+	$(MAKE) patch1-frozen-check
+	$(MAKE) patch1-equiv

@@ -192,6 +192,7 @@ ci-release:
 	$(MAKE) checks
 	$(MAKE) handoff
 	$(MAKE) handoff-pins-swapped
+	$(MAKE) ci-patch1
 
 # The 1300 MHz grade beside it, through the post-route ECO, its early
 # checks and equivalence, in its own build folder
