@@ -46,22 +46,25 @@ include tools/patch1.mk
 include checks/checks.mk
 include checks/scan.mk
 include checks/flat.mk
+include checks/patch1.mk
 
 # ==========================================================================
 # Sign-off and hand-off
 # ==========================================================================
 
-# Both levels from the checkout to GDS, the sign-off command on each level,
-# then the project's own checks. Every step runs, and the target fails if
-# any of them failed.
+# Both levels from the checkout to GDS, ECO 1 on the routed top, the
+# sign-off command on each level and on the ECO's top, then the project's
+# own checks. Every step runs, and the target fails if any of them failed.
 .PHONY: signoff
 signoff:
 	$(MAKE) place-engine route-engine eco-engine views-engine
 	$(MAKE) route-top eco-top
+	$(MAKE) patch1-top
 	status=0; \
 	  $(SIGNOFF) run $(ENGINE_CONFIG) --out $(BUILD)/signoff/mf_engine.full || status=1; \
 	  $(SIGNOFF) run $(TOP_CONFIG) --out $(BUILD)/signoff/altmuhl_mf.full || status=1; \
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) ir-split || status=1; \
 	  $(MAKE) ir-spread || status=1; \
+	  $(MAKE) patch1-signoff || status=1; \
 	  exit $$status
