@@ -7,7 +7,8 @@ PATCH1_ENGINE_NETLIST ?= $(BUILD)/mf_engine/eco/mf_engine.v
 
 .PHONY: patch1-checks patch1-flat patch1-scan patch1-xcheck patch1-flow
 
-patch1-checks: patch1-flow patch1-flat patch1-scan patch1-xcheck
+# The four-state run takes its cell models from the scan check, after it
+patch1-checks: patch1-flow patch1-flat patch1-xcheck
 
 # Slack and router count of the stage against signoff/pending
 patch1-flow: $(PATCH1_LAYOUT)/altmuhl_mf.odb
@@ -24,11 +25,14 @@ patch1-scan: $(PATCH1_LAYOUT)/altmuhl_mf.gds
 
 # Four-state power-up and reset of the ECO's netlist with the engines'
 # netlist, the cell models that the scan check writes, the clock gate and
-# SRAM models
-patch1-xcheck: patch1-scan
+# SRAM models. The patched copy of the bench takes +netlist, which leaves
+# out the scan outputs: no reset sets the last flop of a chain.
+PATCH1_XCHECK_ARGS ?=
+
+patch1-xcheck: patch1-scan patch1-sources
 	printf '%s\n' $(PATCH1_LAYOUT)/altmuhl_mf.v $(PATCH1_ENGINE_NETLIST) $(PATCH1_CHECKS)/scan/altmuhl_mf/cells.v \
-	  $(sort $(wildcard tb/models/*.sv)) tb/checks/mf_xcheck_tb.sv > $(PATCH1_CHECKS)/xcheck.f
-	$(call gate_sim,mf_xcheck_tb,$(PATCH1_CHECKS)/xcheck.f,$(PATCH1_CHECKS)/xcheck.log,)
+	  $(sort $(wildcard tb/models/*.sv)) $(PATCH1_SRC)/tb/checks/mf_xcheck_tb.sv > $(PATCH1_CHECKS)/xcheck.f
+	$(call gate_sim,mf_xcheck_tb,$(PATCH1_CHECKS)/xcheck.f,$(PATCH1_CHECKS)/xcheck.log,+netlist $(PATCH1_XCHECK_ARGS))
 
 # ==========================================================================
 # Sign-off of the ECO's top

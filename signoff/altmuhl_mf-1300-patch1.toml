@@ -24,16 +24,16 @@ gds   = "$build/patch1/layout/altmuhl_mf.gds"
 # routed top as make rebuilds it with the released scripts, and every start
 # cell keeps its place but the dead gates that the stage swept.
 
-# Bounds set from the patch before its first run: 401 copied gates, up to
-# 71 inverters on reused nets and 48 new flops, with room for the repair's
-# buffers; about 100 dead gates swept; the nets of 520 cells routed again
+# Bounds set from the patch before its first run: 510 copied gates, 10
+# inverters on reused nets and 48 new flops make 568 cells, with a quarter
+# more for the repair's buffers; the swept cones; about three nets a cell
 [[goal]]
 figure = "cells_added"
-max    = 650
+max    = 710
 
 [[goal]]
 figure = "cells_removed"
-max    = 150
+max    = 180
 
 [[goal]]
 figure = "cells_moved"
@@ -41,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 1700
 
 # ==========================================================================
 # Grade

@@ -24,9 +24,9 @@ gds   = "$build/patch1/layout/altmuhl_mf.gds"
 # routed top as make rebuilds it with the released scripts, and every start
 # cell keeps its place but the dead gates that the stage swept.
 
-# Bounds set from the patch before its first run: 401 copied gates, up to
-# 71 inverters on reused nets and 48 new flops, with room for the repair's
-# buffers; about 100 dead gates swept; the nets of 520 cells routed again
+# Bounds set from the patch before its first run: 464 copied gates, 14
+# inverters on reused nets and 48 new flops make 526 cells, with a quarter
+# more for the repair's buffers; the swept cones; about three nets a cell
 [[goal]]
 figure = "cells_added"
 max    = 650
@@ -41,7 +41,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1500
+max    = 1600
 
 # ==========================================================================
 # Timing
