@@ -18,19 +18,19 @@ altmuhl_mf,wire_length_um,624579
 altmuhl_mf-1300,bench_cycles_per_step,5.28
 altmuhl_mf-1300,bench_short_job_latency,18
 altmuhl_mf-1300,bench_steps_per_kcycle,652
-altmuhl_mf-1300,cell_area_um2,6291.9
+altmuhl_mf-1300,cell_area_um2,6211.24
 altmuhl_mf-1300,core_area_um2,324939
 altmuhl_mf-1300,die_area_um2,324939
 altmuhl_mf-1300,excepted_endpoints,2380
 altmuhl_mf-1300,exceptions,14
-altmuhl_mf-1300,hold_slack_ns,0.017614
+altmuhl_mf-1300,hold_slack_ns,0.017594
 altmuhl_mf-1300,max_delays_ns,15.7692
 altmuhl_mf-1300,period_ns,0.7692
-altmuhl_mf-1300,power_mw,647.801
-altmuhl_mf-1300,setup_slack_ns,0.031243
+altmuhl_mf-1300,power_mw,649.297
+altmuhl_mf-1300,setup_slack_ns,0.017778
 altmuhl_mf-1300,synth_cells,30017
 altmuhl_mf-1300,timed_endpoints,40844
-altmuhl_mf-1300,wire_length_um,631434
+altmuhl_mf-1300,wire_length_um,634681
 mf_engine,bench_cycles_per_step,5.28
 mf_engine,bench_short_job_latency,18
 mf_engine,bench_steps_per_kcycle,652
@@ -49,15 +49,15 @@ mf_engine,wire_length_um,896902
 mf_engine-1300,bench_cycles_per_step,5.28
 mf_engine-1300,bench_short_job_latency,18
 mf_engine-1300,bench_steps_per_kcycle,652
-mf_engine-1300,cell_area_um2,13524.1
-mf_engine-1300,core_area_um2,60331.4
-mf_engine-1300,die_area_um2,61411.7
+mf_engine-1300,cell_area_um2,13769.4
+mf_engine-1300,core_area_um2,60219
+mf_engine-1300,die_area_um2,61298.2
 mf_engine-1300,excepted_endpoints,8
 mf_engine-1300,exceptions,5
-mf_engine-1300,hold_slack_ns,0.012294
+mf_engine-1300,hold_slack_ns,0.012052
 mf_engine-1300,period_ns,0.7692
-mf_engine-1300,power_mw,158.057
-mf_engine-1300,setup_slack_ns,0.025639
+mf_engine-1300,power_mw,158.492
+mf_engine-1300,setup_slack_ns,0.011643
 mf_engine-1300,synth_cells,67968
 mf_engine-1300,timed_endpoints,80674
-mf_engine-1300,wire_length_um,910045
+mf_engine-1300,wire_length_um,920106
