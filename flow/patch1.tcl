@@ -178,10 +178,12 @@ proc patch_net {reference} {
 # inverted output, as the layout's other scan flops.
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
 set added {}
+# The database holds the brackets of a register's name escaped, as the
+# released registers have them, so that DEF, netlist and SPEF agree on it
 foreach entry $patch_new {
   lassign $entry name data sibling
-  set flop [odb::dbInst_create $block $scan_master $name]
-  lappend added $name
+  set flop [odb::dbInst_create $block $scan_master [string map {[ \\[ ] \\]} $name]]
+  lappend added [$flop getName]
 }
 
 # Copied gates
