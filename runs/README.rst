@@ -85,6 +85,13 @@ rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0 
 g1300-ir-retry    altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
 ci-10             both       CI           -        -       -       -          -      -             failed: disk full after 253 s
 ci-11             both       CI           -        -       -       -          -      -             clean clone, 29 minutes, passed
+flat-4            both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-4.rst``, top's own reference
+g1300-layout-3    mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-3.rst``
+g1300-layout-3    altmuhl_mf ECO          +15.6    0       +18.1   -          0      324,939 die   ``g1300-layout-3.rst``, pins as 1.0
+g1300-so-engine-4 mf_engine  sign-off     +11.6    0       +12.1   -          0      60,219 core   ``g1300-layout-3.rst``, PASS
+g1300-so-top-5    altmuhl_mf sign-off     +17.8    0       +17.6   -          0      324,939 core  ``g1300-layout-3.rst``, OPEN on ir
+g1300-flat-2      both       flat timing  +4.9     0       +12.5   -          -      -             ``g1300-layout-3.rst``, -2.3 before
+g1300-ir-spread-2 altmuhl_mf own IR       -        -       -       -          -      -             1.103% VDD, 1.229% VSS
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
@@ -199,3 +206,13 @@ at once below 24 GB (``CI_MIN_FREE_GB``). That check was seen to fail with
 Run ci-11 is the CI target on commit ``b9ac6a4``, the first with the disk
 check, in a clean clone on all 15 cores with 96 GB free. It passed in 29
 minutes and left 20 GB in its clone, which was then removed.
+
+Run flat-4 timed release 1.0's layouts flat again after flat timing was
+given the top's own port reference (``flat-4.rst``). Its worst figures are
+those of flat-3, +30.4 ps of setup and +12.4 ps of hold, and only the port
+paths moved. Runs g1300-layout-3 to g1300-ir-spread-2 rebuilt the grade
+with its engine held to release 1.0's core width and judged it
+(``g1300-layout-3.rst``). Its south pins, top DEF pins and both abstracts
+are release 1.0's, flat timing meets (the hold miss of g1300-layout-2 is
+gone), the engine gave SIGNOFF PASS and the top SIGNOFF OPEN on its drop
+row alone.
