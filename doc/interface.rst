@@ -351,8 +351,11 @@ since the core reset in which any of the engine's contexts was busy.
 
 A read of SNAPSHOT, STEPS or CYCLES while the core is not up completes with
 ``apb_pslverr`` set and read data 0. A snapshot that is in progress when a
-core reset starts completes in the same way. With ECO 1 the same holds for
-STALL.
+core reset starts completes in the same way. With ECO 1, a read of STALL
+while the core is not up completes with the same error. The register file
+sees the core go down and up through a two-flop synchronizer, as
+``STATUS[0]`` shows it, so a read in the first APB cycles of a core reset
+can still complete normally.
 
 5.4 Credit-stall flags (ECO 1)
 ------------------------------
@@ -365,7 +368,8 @@ context ``c`` counts a beat, in the cycle after the beat is accepted (section
 context's credit was zero or below, after any credit returned in the same
 cycle. Such a beat waits at the south port register until the context has
 credit again. A source that sends only as section 2.2 allows never sets a
-flag. Flags of several events between two snapshots simply stay set.
+flag. Flags of several events between two snapshots simply stay set. Bits
+31:16 of STALL read 0.
 
 A read of SNAPSHOT copies the core flags in the same core clock edge as the
 busy flags and counters, and clears in that edge the flags that it copied.
