@@ -97,3 +97,22 @@ S5   moderate  Job start was ambiguous when jobs queue, so a Job start is the wa
                queued job could take a later job's           first position. ``CFG_PENDING`` and ``CTX_BUSY``
                configuration.                                show when a write will apply.
 ==== ========= ============================================= ================================================ ========================================
+
+3. Findings on the releases
+===========================
+
+Findings made on a released design are worked through in the same way and
+listed in the following table.
+
+==== ========= ============================================= ================================================ ========================================
+ID   Severity  Failing case                                  Fix                                              Test or run
+==== ========= ============================================= ================================================ ========================================
+P1   serious   The 1300 MHz grade sized its engine from its  The grade's engine keeps release 1.0's core      ``make checks`` (``release-pins``) holds
+               cells, two sites wider than release 1.0's, so width of 289.278 um. Flat timing counts the      the hand-off pin list, the top's DEF
+               every south pin stood 0.288 um east and the   top's port delays from the top's own reference   pins and the engine abstract to release
+               grade was no drop-in at its neighbours. At    register, as the top's sign-off and the hand-off 1.0's, and flat timing prints its
+               the release's width flat timing missed hold   constraints do (integration notes, section       reference per clock. Runs flat-4 and
+               by 2.3 ps at ``m_axis_tdata``, counted from   8.1).                                            g1300-layout-3.
+               an engine register picked at the mean of all
+               registers before the parasitics were read.
+==== ========= ============================================= ================================================ ========================================

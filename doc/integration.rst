@@ -763,7 +763,8 @@ Some checks ran in part, or not at all, on both levels:
 - The kit has no antenna rules, and current density was not judged.
 - Flat timing across both levels (run flat-3, +30.4 ps of setup and
   +12.4 ps of hold) covered both modes at the slow and fast corners; the
-  typical corner was not timed flat.
+  typical corner was not timed flat. Run flat-4, with the port reference of
+  section 8.1, gave the same worst figures and engine boundary slacks.
 - Scan capture was not timed, no test patterns were generated, and the
   SRAMs have no memory test (section 10).
 - Power leaves out glitches (section 4.2).
@@ -783,16 +784,18 @@ are estimates:
 Parts with a DDR5-5200 channel take the 1300 MHz grade of the block, whose
 core clock is half of the 2.6 GHz channel clock. ``make GRADE=1300
 handoff`` writes its views to ``build/grade-1300/handoff``, with the files
-and corners of section 1. The grade has release 1.0's outline, pin order,
-bumps, resets, registers and test structure, so sections 6 and 10 hold
-for it as written. Its engines are two sites (0.54 um) wider than the
-release's, and the spine between the engine columns is as much narrower, so
-every south-edge pin stands 0.288 um (six M5 tracks, half the pin pitch)
-east of its place in section 3, in the same order. The top's abstract of
-the grade must therefore be used for the grade. The figures that differ
-from the release are given in the following table, from the grade's runs
-g1300-so-engine-2 and g1300-so-top-3 (Altmuhl-MF run records, sign-off of
-the 1300 MHz grade).
+and corners of section 1. The grade has release 1.0's outline, pins,
+bumps, resets, registers and test structure, so sections 2, 3, 6 and 10
+hold for it as written. Its engines keep release 1.0's core width
+(289.278 um), so every south-edge pin stands where section 3 gives it. The
+grade's ``south_pins.txt``, ``mf_engine.lef`` and ``altmuhl_mf.lef`` are
+the same files as release 1.0's, and ``make checks`` holds the pin list,
+the top's DEF pins and the engine abstract to the release's (run
+g1300-layout-3). The first layout of the grade, in release 1.1, had engines
+two sites wider and every south-edge pin 0.288 um east of section 3. The
+figures that differ from the release are given in the following table,
+from the grade's runs g1300-so-engine-4, g1300-so-top-5 and
+g1300-ir-spread-2 (Altmuhl-MF run records, run g1300-layout-3).
 
 =================================== ===================== =====================
 Figure                              Release 1.0           1300 MHz grade
@@ -801,18 +804,18 @@ Figure                              Release 1.0           1300 MHz grade
 Stream outputs valid after the edge 458.3 ps              394.2 ps
 Test port budget, ``func``          250.0 ps              230.8 ps
 Engine port budgets                 500.0 ps outside      461.5 ps outside
-core_clk mean arrival, SS/TT/FF     435.6, 323.2, 257.1   464.3, 339.2, 267.4
-core_clk port skew, SS/TT/FF        13.2, 10.3, 8.5       16.0, 15.3, 15.0
-apb_clk mean arrival, SS/TT/FF      353.1, 261.9, 208.1   372.5, 277.5, 220.2
-Engine power, workload              152.0 mW              158.1 mW
-Block power, workload               622.0 mW              647.8 mW
-Block current a rail at 0.70 V      888.6 mA              925.4 mA
-Top static drop, own check          0.95%, 0.93%          1.16%, 1.26%
-Both levels, own check and engine   1.37%, 1.36%          1.42%, 1.40%
+core_clk mean arrival, SS/TT/FF     435.6, 323.2, 257.1   445.5, 326.9, 258.7
+core_clk port skew, SS/TT/FF        13.2, 10.3, 8.5       17.2, 13.6, 19.3
+apb_clk mean arrival, SS/TT/FF      353.1, 261.9, 208.1   372.0, 280.3, 224.8
+Engine power, workload              152.0 mW              158.5 mW
+Block power, workload               622.0 mW              649.3 mW
+Block current a rail at 0.70 V      888.6 mA              927.6 mA
+Top static drop, own check          0.95%, 0.93%          1.10%, 1.23%
+Both levels, own check and engine   1.37%, 1.36%          1.39%, 1.40%
 =================================== ===================== =====================
 
 The port skew limit is 5% of the period, 38.5 ps at the grade. The stream
 and APB port delays, loads and drivers of section 8 are the release's. The
-top's static drop in the sign-off command reads 10.00% on VDD and 9.40% on
+top's static drop in the sign-off command reads 10.09% on VDD and 9.61% on
 VSS, and stays open for the reason of section 11, so the grade's top is not
 signed off either. Its engine gave SIGNOFF PASS at 769.2 ps.

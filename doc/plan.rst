@@ -602,13 +602,14 @@ the grade's period, which the grade's configurations pass to the
 testbench.
 
 The floorplan generator sizes the engine from its synthesized cell area, so
-the grade's engine is two sites (0.54 um) wider than the release's, and the
-spine as much narrower. The top's die and bumps are the release's, and its
-south-edge pins keep their order but stand 0.288 um east of the release's,
-with the spine's centre. A second layout (run g1300-layout-2) held the
-engine to the release's core width, and the top's pins and abstract then
-equalled the release's. Its engine met setup by 11.6 ps at sign-off, but
-flat timing missed hold by 2.3 ps (-23.0 ps in all) at ``m_axis_tdata``
-outputs, whose delay counts from a register at the mean clock arrival of
-all registers, the engines' included. The grade therefore keeps the first
-layout.
+the grade's first engine was two sites (0.54 um) wider than the release's,
+the spine as much narrower, and every south-edge pin stood 0.288 um east
+of the release's. The grade's build therefore holds the engine's core to
+the release's 289.278 um (``ENGINE_CORE_WIDTH`` of the engine's layout
+makefile), which puts the spine at a density of 0.5033 against 0.5005. The
+engine abstract, the top's abstract and every pin of the grade are then the
+release's (runs g1300-layout-2 and g1300-layout-3). The flat hold miss of
+the first such layout (2.3 ps at ``m_axis_tdata``) came from flat timing,
+which counted the top's port delays from a register at the mean clock
+arrival of all registers, the engines' included. Flat timing now takes the
+top's own reference register, as the top's sign-off does (run flat-4).
