@@ -134,3 +134,11 @@ Release 1.0's sign-off was not run again for this comparison.
 ==============
 
 The typical corner is not timed flat, as before.
+
+The top's constraints are an input of its synthesis and layout stages, so
+a release 1.0 build redoes the top from synthesis after this change.
+Release 1.0's top synthesis was repeated in a scratch build folder with
+the changed constraints and gave the same netlist byte for byte (30,106
+cells). Release 1.0's layouts were not rebuilt, and their flow is expected
+to give the same results from the same netlist, as its earlier rebuilds
+did, but that was not run.
