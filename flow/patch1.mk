@@ -60,6 +60,10 @@ PATCH1_LAYOUT_INPUTS := $(PATCH1_START) $(PATCH1_BUILD)/synth/altmuhl_mf.v \
 	$(TOP_SDC) $(TOP_ENGINE_VIEWS)
 PATCH1_SETTINGS = $(PATCH1_THREADS) $(TOP_DONT_USE) $(TOP_ECO_HOLD_MARGIN)
 
+# The routed top comes from the released post-route stage, which make
+# brings up to date first
+$(PATCH1_START): $(TOP_BUILD)/eco/altmuhl_mf.gds ;
+
 $(eval $(call content_stamp,$(PATCH1_LAYOUT)/inputs.sha,$(PATCH1_LAYOUT_INPUTS),$(PATCH1_SETTINGS)))
 $(PATCH1_LAYOUT)/inputs.sha: $(PATCH1_START) $(PATCH1_BUILD)/synth/changed.txt
 
