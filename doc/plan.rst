@@ -613,3 +613,85 @@ the first such layout (2.3 ps at ``m_axis_tdata``) came from flat timing,
 which counted the top's port delays from a register at the mean clock
 arrival of all registers, the engines' included. Flat timing now takes the
 top's own reference register, as the top's sign-off does (run flat-4).
+
+13. Functional ECO 1
+====================
+
+ECO 1 adds the credit-stall flags of the interface specification (section
+5.4) to the routed top of release 1.0 and of its 1300 MHz grade, and
+changes the ID register's revision to 2. Both releases are taped out, so
+their RTL, testbench and scripts stay as they are and make rebuilds their
+databases. The RTL change and the new tests are patches in ``eco/``, which
+make applies to a copy in the build folder. No port, pin, clock or engine
+changes, and the engines' databases, GDS and abstracts are the releases'.
+
+13.1 Logic
+----------
+
+The distributor keeps one flag per context. It is set in the cycle in which
+the context's credit counter counts a beat and falls below zero, from the
+counter and the accepted beat's registers, so the flag's input is two gate
+levels from registers. The status crossing copies the flags with the busy
+flags and counters on the edge that the snapshot's clock gate opens, and the
+same edge clears them in the distributor, with the event of that cycle set
+again. The APB side copies them on the snapshot's other clock gate, behind
+the same synchronized acknowledge as the counters, so the crossing is the
+qualified one of section 5.4 with one more word. The register file reads
+them at 0x00C. The change adds 48 flops: 16 flags on ``core_clk``, 16 held
+copies on the snapshot's gated core clock and 16 APB copies on the APB
+side's gated clock.
+
+13.2 Method
+-----------
+
+The ECO stage ``patch1`` (``flow/patch1.tcl``) works on each grade's routed
+top as the released flow leaves it, after its post-route stage.
+
+1. The patched RTL is synthesized with the released script and settings,
+   so that registers keep their names.
+2. The equivalence checker compares the released and the patched netlist
+   register by register. The changed registers are those whose data
+   differ, 16 bits of ``prdata`` and ``pslverr`` at both grades, and the
+   new ones are those without a partner.
+3. The data cone of each such register is copied from the patched netlist,
+   back to register outputs and ports. A cone net whose function equals a
+   net that the routed top still has, on every assignment of its inputs
+   where they are 20 or fewer, is taken from the routed top instead.
+4. Changed registers take their new data, and every gate that then drives
+   nothing is removed.
+5. New flops are scan flops on the clock net of an existing flop with the
+   same clock, and each joins that flop's chain just ahead of it.
+6. New cells are legalised around locked start cells. Repair may buffer or
+   size only new cells and the nets that gained loads. The touched nets are
+   routed again, and a second round runs on the extracted layout if setup,
+   hold or slew miss.
+
+The stage fails if a start cell moved or changed its master, or if the
+router leaves a violation. The list of removed cells becomes the
+``[frozen]`` table's exceptions (``make patch1-frozen``), and CI holds the
+committed table to the stage's list.
+
+13.3 Frozen result
+------------------
+
+Each grade's ECO has its own sign-off configuration with the top's locked
+limits, ``signoff/altmuhl_mf-patch1.toml`` and
+``signoff/altmuhl_mf-1300-patch1.toml``. Its ``[frozen]`` table starts from
+the grade's routed top and keeps ports, pins, pin order, outline and the
+placement of every start cell but the swept ones. Its goals were set from
+the patch's size before the first run. The results of run patch1-1 are
+given in the following table.
+
+=================== ================= ================== ==================
+Figure              Goal              Release 1.0        1300 MHz grade
+=================== ================= ================== ==================
+Cells added         650, 710          559                648
+Cells removed       150, 180          102                118
+Start cells moved   0                 0                  0
+Nets routed again   1,600, 1,700      1,313              1,432
+Setup after the ECO                   +63.6 ps           +15.1 ps
+Hold after the ECO                    +18.3 ps           +16.6 ps
+=================== ================= ================== ==================
+
+The nets routed again are the stage's own count. The sign-off runs' figures
+are given in the run records (patch1-1 and the ECO's sign-off runs).

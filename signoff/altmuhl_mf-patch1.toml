@@ -76,10 +76,11 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
-name = "mf_engine"
-lef  = "$build/mf_engine/views/mf_engine.lef"
-gds  = "$build/mf_engine/eco/mf_engine.gds"
-lib  = { slow = "$build/mf_engine/views/mf_engine_slow.lib", typical = "$build/mf_engine/views/mf_engine_typical.lib", fast = "$build/mf_engine/views/mf_engine_fast.lib" }
+name   = "mf_engine"
+lef    = "$build/mf_engine/views/mf_engine.lef"
+gds    = "$build/mf_engine/eco/mf_engine.gds"
+lib    = { slow = "$build/mf_engine/views/mf_engine_slow.lib", typical = "$build/mf_engine/views/mf_engine_typical.lib", fast = "$build/mf_engine/views/mf_engine_fast.lib" }
+report = "$build/signoff/mf_engine.full/report.json"
 
 # ==========================================================================
 # Scan
