@@ -40,10 +40,18 @@ patch1-xcheck: patch1-scan patch1-sources
 
 # The command on the ECO's configuration, then the project's checks of the
 # ECO's top. The engines are the released ones, signed off on their own.
-.PHONY: patch1-signoff
+.PHONY: patch1-signoff patch1-ir-spread
 patch1-signoff: $(PATCH1_LAYOUT)/altmuhl_mf.gds patch1-sources
 	status=0; \
 	  $(SIGNOFF) run $(PATCH1_CONFIG) --out $(PATCH1_BUILD)/signoff/full || status=1; \
 	  $(MAKE) patch1-checks || status=1; \
 	  $(MAKE) patch1-frozen-check || status=1; \
+	  $(MAKE) patch1-ir-spread || status=1; \
 	  exit $$status
+
+# The project's drop check in place of the command's 'tool:' row, on the
+# ECO's DEF and the instance powers of the ECO's sign-off run
+patch1-ir-spread:
+	$(PYTHON) scripts/ir_spread.py --top $(PATCH1_BUILD)/signoff/full --def $(PATCH1_LAYOUT)/altmuhl_mf.def \
+	  --engine-lef $(BUILD)/mf_engine/views/mf_engine.lef --runs runs/signoff.csv --engine-run mf_engine$(GRADE_NAME) \
+	  --sources signoff/altmuhl_mf.sources.toml --platform $(PLATFORM_DIR) --out $(PATCH1_CHECKS)/ir_spread
