@@ -693,5 +693,8 @@ Setup after the ECO                   +63.6 ps           +15.1 ps
 Hold after the ECO                    +18.3 ps           +16.6 ps
 =================== ================= ================== ==================
 
-The nets routed again are the stage's own count. The sign-off runs' figures
-are given in the run records (patch1-1 and the ECO's sign-off runs).
+The nets routed again are the stage's own count. The sign-off command's
+``[frozen]`` check passed at both grades (runs patch1-so-4 and
+patch1-1300-so-2): 559 and 648 cells added, 102 and 118 removed, none moved
+or resized, and 1,528 and 1,697 nets rerouted by its own count. Release 1.2
+is commit ``2f1aa01`` (Altmuhl-MF run records, release 1.2).

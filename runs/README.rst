@@ -92,6 +92,19 @@ g1300-so-engine-4 mf_engine  sign-off     +11.6    0       +12.1   -          0 
 g1300-so-top-5    altmuhl_mf sign-off     +17.8    0       +17.6   -          0      324,939 core  ``g1300-layout-3.rst``, OPEN on ir
 g1300-flat-2      both       flat timing  +4.9     0       +12.5   -          -      -             ``g1300-layout-3.rst``, -2.3 before
 g1300-ir-spread-2 altmuhl_mf own IR       -        -       -       -          -      -             1.103% VDD, 1.229% VSS
+patch1-1          altmuhl_mf ECO 1        +63.6    0       +18.3   -          0      559 cells     ``patch1-1.rst``, 1200 MHz
+patch1-1          altmuhl_mf ECO 1        +15.1    0       +16.6   -          0      648 cells     ``patch1-1.rst``, 1300 MHz
+patch1-flat-1     both       flat timing  +30.4    0       +12.4   -          -      -             ECO 1 at 1200 MHz
+patch1-1300-flat  both       flat timing  +4.9     0       +12.5   -          -      -             ECO 1 at 1300 MHz
+patch1-so-1       altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-signoff.rst``, stopped
+patch1-so-2       altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, FAIL
+patch1-1300-so-1  altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, ir, record
+ci-12             both       CI           -        -       -       -          -      -             clean clone of 6198b1c, 55 min, passed
+rel12-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``patch1-signoff.rst``, PASS
+patch1-so-3       altmuhl_mf sign-off     -        -       -       -          -      -             killed for memory after 6 min
+patch1-1300-so-2  altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, OPEN on ir
+patch1-so-4       altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, ir only
+patch1-1300-ir    altmuhl_mf own IR       -        -       -       -          -      -             1.136% VDD, 1.229% VSS
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests

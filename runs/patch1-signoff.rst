@@ -65,3 +65,66 @@ fault of the command for which the grade's top has its 'tool:' row::
 
 The row ``altmuhl_mf-1300-patch1:ir:drop/*`` now stands in
 ``signoff/pending`` for it.
+
+4. Runs with the engine's report and a record row
+=================================================
+
+The release's engine was judged again in the working build (run
+rel12-so-engine, 38 minutes beside other runs): SIGNOFF PASS with 29 checks,
+setup +30.5 ps, hold +11.9 ps and 152.0 mW, release 1.0's figures. Each
+grade's ECO then ran once more with ``--record``, which gives the
+configuration its row in ``runs/signoff.csv``.
+
+Run patch1-so-3 was killed by the kernel's out-of-memory handler 6 minutes
+in, when the two whole runs of the tops met the project's flat timing and
+scan simulations of both grades on the machine's 48 GB. Nothing of the
+layout was involved, and it was started again as patch1-so-4 with nothing
+else running beside the grade's run.
+
+Run patch1-so-4 (``signoff/reports/altmuhl_mf-patch1.full-4.txt``, 75
+minutes) passed 29 checks and failed the two items of the static drop alone,
+at release 1.0's figures. The configuration's drop row was added to
+``signoff/pending`` while the run was under way, so the run still counts
+them as failed::
+
+    fail drop/VDD: 9.6766 % (at most 2), 67.7 mV at u_engine3 (548.343, 356.024)
+    fail drop/VSS: 9.2116 % (at most 2), 64.5 mV at u_engine2 (156.087, 355.64)
+    SIGNOFF FAIL altmuhl_mf-patch1 (not signed off): 29 passed; failed: ir
+
+Run patch1-1300-so-2 (``signoff/reports/altmuhl_mf-1300-patch1.full-2.txt``,
+78 minutes) gave ``SIGNOFF OPEN altmuhl_mf-1300-patch1 (not signed off): 29
+passed; open: ir``. Both runs wrote their rows into ``runs/signoff.csv``.
+
+The figures of the released tops' last whole runs (so-top-5 and
+g1300-so-top-5, on the same start layouts) and of the ECO's runs are given
+in the following table. Timing is the worst of every mode and corner.
+
+=========================== =============== =============== =============== ===============
+Figure                      Release 1.0 top with ECO 1      Grade top       with ECO 1
+=========================== =============== =============== =============== ===============
+Setup slack                 +60.6 ps        +60.7 ps        +17.8 ps        +17.5 ps
+Hold slack                  +17.8 ps        +17.7 ps        +17.6 ps        +16.2 ps
+Synthesized cells           30,102          30,457          30,017          30,315
+Cell area                   6,303.2 um2     6,361.7 um2     6,211.2 um2     6,276.6 um2
+Wire length                 624,580 um      648,530 um      634,680 um      662,250 um
+Timed endpoints             40,844          41,036          40,844          41,036
+Block power, workload       622.0 mW        622.1 mW        649.3 mW        649.3 mW
+Static drop, VDD and VSS    9.68%, 9.21%    9.68%, 9.21%    10.09%, 9.61%   10.09%, 9.61%
+=========================== =============== =============== =============== ===============
+
+The ``[frozen]`` figures of the two runs are given in the following table,
+against the goals that were set from the patch's size before the first run.
+
+=================== ============ ============ ============ ============
+Figure              Release goal Release      Grade goal   Grade
+=================== ============ ============ ============ ============
+cells_added         650          559          710          648
+cells_removed       150          102          180          118
+cells_resized       none         0            none         0
+cells_moved         0            0            0            0
+nets_rerouted       1,600        1,528        1,700        1,697
+=================== ============ ============ ============ ============
+
+The grade's ECO routed 1,697 nets again against a goal of 1,700, so its
+goal held by 3 nets. The ECO's nets add 3.8% and 4.3% to the tops' wire
+length.
