@@ -496,6 +496,15 @@ with the same checksums, and its ``make signoff`` there gave every figure
 of release 1.0's runs again, its engine SIGNOFF PASS and its top SIGNOFF
 OPEN on the static drop row alone.
 
+Release 1.2 is commit ``2f1aa01``. It adds functional ECO 1 of section 13
+to the routed tops of both grades and keeps their design, build and
+engines. A clean clone rebuilt release 1.0's layouts with the checksums
+recorded for release 1.1 and both ECO tops with the checksums of the build
+in which they were judged. The grade's ECO gave SIGNOFF OPEN on the static
+drop alone, and the release's failed on the same items alone, which its
+row in ``signoff/pending`` now lists. The release bars of the ECO
+configurations were not run (Altmuhl-MF run records, release 1.2).
+
 12. 1300 MHz grade
 ==================
 
