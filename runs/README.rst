@@ -104,6 +104,7 @@ rel12-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0 
 patch1-so-3       altmuhl_mf sign-off     -        -       -       -          -      -             killed for memory after 6 min
 patch1-1300-so-2  altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, OPEN on ir
 patch1-so-4       altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, ir only
+patch1-ir-1       altmuhl_mf power, IR    -        -       -       -          -      -             drop items open with the row
 patch1-ir         altmuhl_mf own IR       -        -       -       -          -      -             0.953% VDD, 0.932% VSS
 patch1-1300-ir    altmuhl_mf own IR       -        -       -       -          -      -             1.136% VDD, 1.229% VSS
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================

@@ -91,6 +91,12 @@ them as failed::
     fail drop/VSS: 9.2116 % (at most 2), 64.5 mV at u_engine2 (156.087, 355.64)
     SIGNOFF FAIL altmuhl_mf-patch1 (not signed off): 29 passed; failed: ir
 
+With the row in place, run patch1-ir-1 (``--only power,ir``, 16 minutes)
+on the same layout gave the two items as open, with the same figures and
+block power of 622.05 mW (``SIGNOFF PARTIAL altmuhl_mf-patch1: 1 passed;
+open: ir``). No whole run of the release's ECO has given the verdict OPEN,
+because none has run since the row was added.
+
 Run patch1-1300-so-2 (``signoff/reports/altmuhl_mf-1300-patch1.full-2.txt``,
 78 minutes) gave ``SIGNOFF OPEN altmuhl_mf-1300-patch1 (not signed off): 29
 passed; open: ir``. Both runs wrote their rows into ``runs/signoff.csv``.

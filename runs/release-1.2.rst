@@ -60,6 +60,7 @@ rel12-so-engine, release 1.0   38 min   SIGNOFF PASS, 29 checks, setup +30.5 ps,
 engine                                  +11.9 ps, 152.0 mW, as release 1.0
 patch1-so-4, release ECO 1     75 min   SIGNOFF FAIL, 29 passed, ir failed: the drop row
                                         was added while it ran
+patch1-ir-1, release ECO 1     16 min   power and drop only, with the row: drop items open
 patch1-1300-so-2, grade ECO 1  78 min   SIGNOFF OPEN, 29 passed, ir open
 project checks, both ECOs      20 min   flow figures, flat timing in both modes at both
                                         corners, scan shift through 37 chains and the
