@@ -25,8 +25,10 @@ HANDOFF_PNR = $(if $(HANDOFF_CPUS),taskset -c $(HANDOFF_CPUS)) $(PNR_EXE) -no_in
 HANDOFF_ENGINE := $(HANDOFF)/mf_engine
 HANDOFF_TOP    := $(HANDOFF)/altmuhl_mf
 
-# Stage results of a level: $(1) level, $(2) suffix
-handoff_stage = $(BUILD)/$(1)/$(HANDOFF_STAGE)/$(1)$(2)
+# Stage results of a level: $(1) level, $(2) suffix. HANDOFF_TOP_DIR names
+# another folder for the top's results, such as a functional ECO's layout.
+HANDOFF_TOP_DIR ?=
+handoff_stage = $(if $(and $(filter altmuhl_mf,$(1)),$(HANDOFF_TOP_DIR)),$(HANDOFF_TOP_DIR)/$(1)$(2),$(BUILD)/$(1)/$(HANDOFF_STAGE)/$(1)$(2))
 
 # Ports whose view arcs are compared with the routed database
 HANDOFF_ARCS_mf_engine_in   := in_valid in_data[0] out_ready

@@ -107,6 +107,18 @@ $(PATCH1_LAYOUT)/altmuhl_mf.gds: $(PATCH1_LAYOUT)/altmuhl_mf.odb $(TOP_ENGINE_GD
 
 patch1-top: $(PATCH1_LAYOUT)/altmuhl_mf.gds
 
+# Hand-off views of the ECO's top, written by the released view scripts
+# from the ECO's layout into a folder of their own; the engines' views are
+# written again from their unchanged databases. patch1-handoff-views starts
+# no layout step.
+.PHONY: patch1-handoff patch1-handoff-views
+patch1-handoff:
+	$(MAKE) patch1-top
+	$(MAKE) patch1-handoff-views
+
+patch1-handoff-views:
+	$(MAKE) handoff-views HANDOFF=$(PATCH1_BUILD)/handoff HANDOFF_TOP_DIR=$(PATCH1_LAYOUT)
+
 # ==========================================================================
 # Frozen table
 # ==========================================================================
