@@ -29,7 +29,8 @@ and flat timing checks gave the figures of ir-spread-4 and flat-3.
 
 The block also comes in a 1300 MHz grade for parts with a DDR5-5200
 channel, whose views and differences from release 1.0 are given in
-section 12.
+section 12. Release 1.2 adds functional ECO 1 to the tops of both grades;
+its views and what they change are given in section 13.
 
 1. Views
 ========
@@ -819,3 +820,48 @@ and APB port delays, loads and drivers of section 8 are the release's. The
 top's static drop in the sign-off command reads 10.09% on VDD and 9.61% on
 VSS, and stays open for the reason of section 11, so the grade's top is not
 signed off either. Its engine gave SIGNOFF PASS at 769.2 ps.
+
+13. Release 1.2: functional ECO 1
+=================================
+
+Release 1.2 adds functional ECO 1, the credit-stall flags of the STALL
+register (Altmuhl-MF interface specification, section 5.4, whose ID
+register then reads 0x4D460002), to the routed top of release 1.0 and of
+the 1300 MHz grade (Altmuhl-MF implementation plan, section 13). The ECO
+changes no port, pin, clock, bump or engine. ``make patch1-handoff`` writes
+the ECO'd top's views to ``build/patch1/handoff`` (``make GRADE=1300
+patch1-handoff`` to ``build/grade-1300/patch1/handoff``), with the files,
+corners and view scripts of section 1, from the ECO stage's layout. The
+engine's views are written again from the engine's unchanged database. The
+views of both grades were compared with the released sets of the same
+grade, as the following table gives (runs patch1-handoff-1 and
+patch1-1300-handoff-1, Altmuhl-MF run records, release 1.2).
+
+=========================== ===================================================
+File                        ECO 1 against the released set of its grade
+=========================== ===================================================
+``mf_engine/*``             the same files, every byte
+``altmuhl_mf.lef``          the same file: outline, pins and blockages unchanged
+``south_pins.txt``          the same file, and the pin order check passes
+``altmuhl_mf.gds``,         the ECO's layout and netlist
+``altmuhl_mf.v``,
+``altmuhl_mf_*.spef``
+``altmuhl_mf_*.lib``        the ECO's timing models: the port arcs of section 9
+                            within 1.9 ps of the released ones at 1200 MHz and
+                            1.7 ps at 1300 MHz
+``altmuhl_mf_func.sdc``,    the same delays, loads and drivers; the port delays
+``altmuhl_mf_shift.sdc``    name another reference register, since the ECO's
+                            flops move the mean arrival that picks it (section
+                            8.1)
+=========================== ===================================================
+
+The ECO adds 48 flops to the top, each a scan flop stitched into an
+existing chain of its own clock: chains 33, 34 and 35 grow to 1,725, 1,721
+and 1,731 flops at 1200 MHz (1,721, 1,725 and 1,731 at the grade), and
+chain 36 on ``apb_pclk`` to 2,479, so that the longest chain takes 2,479
+shift cycles, 24.8 us at 10 ns. The block then holds 84,143 scan flops,
+none outside a chain, and the scan shift simulation of every chain passed
+on both ECO'd netlists. Sections 2 to 8 and 10 hold for the ECO'd tops as
+written otherwise. Their sign-off status is that of section 11: the
+command's static drop item stays open on the reason given there, and every
+other check passed (Altmuhl-MF run records, release 1.2).
