@@ -496,14 +496,16 @@ with the same checksums, and its ``make signoff`` there gave every figure
 of release 1.0's runs again, its engine SIGNOFF PASS and its top SIGNOFF
 OPEN on the static drop row alone.
 
-Release 1.2 is commit ``2f1aa01``. It adds functional ECO 1 of section 13
+Release 1.2 is commit ``588971a``. It adds functional ECO 1 of section 13
 to the routed tops of both grades and keeps their design, build and
 engines. A clean clone rebuilt release 1.0's layouts with the checksums
 recorded for release 1.1 and both ECO tops with the checksums of the build
 in which they were judged. The grade's ECO gave SIGNOFF OPEN on the static
 drop alone, and the release's failed on the same items alone, which its
-row in ``signoff/pending`` now lists. The release bars of the ECO
-configurations were not run (Altmuhl-MF run records, release 1.2).
+row in ``signoff/pending`` now lists. A clean clone of the commit passed
+both engines and gave release 1.0's top SIGNOFF OPEN on its drop row; the
+ECO's whole runs and release bars there were stopped before DRC, so they are
+still open (Altmuhl-MF run records, release 1.2).
 
 12. 1300 MHz grade
 ==================
@@ -706,4 +708,4 @@ The nets routed again are the stage's own count. The sign-off command's
 ``[frozen]`` check passed at both grades (runs patch1-so-4 and
 patch1-1300-so-2): 559 and 648 cells added, 102 and 118 removed, none moved
 or resized, and 1,528 and 1,697 nets rerouted by its own count. Release 1.2
-is commit ``2f1aa01`` (Altmuhl-MF run records, release 1.2).
+is commit ``588971a`` (Altmuhl-MF run records, release 1.2).

@@ -107,6 +107,13 @@ patch1-so-4       altmuhl_mf sign-off     +60.7    0       +17.7   -          0 
 patch1-ir-1       altmuhl_mf power, IR    -        -       -       -          -      -             drop items open with the row
 patch1-ir         altmuhl_mf own IR       -        -       -       -          -      -             0.953% VDD, 0.932% VSS
 patch1-1300-ir    altmuhl_mf own IR       -        -       -       -          -      -             1.136% VDD, 1.229% VSS
+patch1-handoff-1  altmuhl_mf hand-off     -        -       -       -          -      -             ``release-1.2.rst``, views equal
+rel12c-try-1      both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, killed for memory
+rel12c-try-2      both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, machine restarted
+rel12d-so-engine  mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.2.rst``, PASS
+rel12d-so-top     altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,748 core  ``release-1.2.rst``, OPEN on ir
+rel12d-patch1-so  altmuhl_mf sign-off     -        -       -       -          -      -             ``release-1.2.rst``, stopped in DRC
+rel12d-1300-rel   altmuhl_mf release      -        -       -       -          -      -             ``release-1.2.rst``, stopped
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
