@@ -401,6 +401,9 @@ the top).
 Both clocks must run while their resets are asserted, because every
 functional flop has a synchronous reset (section 6). The block gates its
 own clocks, and in test mode every clock gate passes the clock.
+``apb_pclk`` may stop between APB accesses. The configuration is sent to the
+core only while it runs, so after a core reset the stream opens only once
+``apb_pclk`` runs.
 
 6. Resets
 =========
@@ -408,7 +411,14 @@ own clocks, and in test mode every clock gate passes the clock.
 Each clock domain has its own reset pin, active low and asynchronous to
 its clock. Each pin enters a two-stage synchronizer on its own clock, and
 a register after it drives the domain, so both assertion and release take
-effect some cycles after the pin changes. No ASAP7 scan flop has an
+effect three clock edges after the pin changes. The stream ports close at the
+fourth rising edge of ``clk`` after ``rst_n`` falls (two synchronizer
+stages, the domain's reset register and the port register), and the
+register file returns to its reset values at the fourth rising edge of
+``apb_pclk`` after ``apb_presetn`` falls. Until then the domain runs on, so
+a beat or record can still be transferred in those cycles and belongs to
+the jobs that the reset aborts, and an APB access can still complete. No
+ASAP7 scan flop has an
 asynchronous reset, so the clock must run while the reset is low. The
 resets are given in the following table, and the Altmuhl-MF interface
 specification, section 6, gives their effect at the ports.

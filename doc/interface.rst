@@ -106,16 +106,18 @@ are 6, so the credit never runs out and ``s_axis_tready`` never falls for lack
 of history.
 
 A beat sent for a context whose credit is zero is still taken in order. It
-waits at the south port register until the context has credit, and
-``s_axis_tready`` is low meanwhile, which holds up every context.
+waits at the south port register until the context has credit. One more beat,
+of any context, is still taken behind it, and ``s_axis_tready`` is then low
+until the waiting beat leaves, which holds up every context.
 
 2.3 Ready
 ---------
 
 ``s_axis_tready`` is low from a core reset until the stream opens (section 6).
-While the stream is open it falls only when the beat held at the south port
-register is for a context without credit. Every stage between the port and the
-history write has a registered ready.
+While the stream is open it falls only when a beat for a context without
+credit waits at the south port register and one more beat has been taken
+behind it (section 2.2). Every stage between the port and the history write
+has a registered ready.
 
 2.4 Latency
 -----------
@@ -140,14 +142,21 @@ A job takes the configuration of its context (enable, window, depth, target
 length and the three repeat offsets) at job start, which is the cycle in which
 the walker starts the job's first position. Until then a job can wait in
 history behind the running job of its context, and a configuration write that
-reaches the core before the walker starts the job applies to it. Software that
-needs a new configuration for one particular job writes it while the context
-is idle (``CTX_BUSY`` clear) and waits for ``CFG_PENDING`` to clear. A running
-job keeps the configuration that it took.
+reaches the core before the walker starts the job applies to it. At the
+engine's ports, an update on ``cfg_valid`` applies to the next job of an idle
+context when it comes no later than the cycle after the one in which that
+job's first beat is taken, and not when it comes later. At the top, a write
+whose crossing meets the first beat of a job applies to that job or not, and
+the job takes one version whole. Software that needs a new configuration for
+one particular job writes it while the context is idle (``CTX_BUSY`` clear)
+and waits for ``CFG_PENDING`` to clear. A running job keeps the configuration
+that it took.
 
 A job that starts while its context is disabled is read and discarded: no
 position is inserted, no step is counted, its credit is returned, and one
-job-end record (section 4) is sent.
+job-end record (section 4) is sent once its last beat is in history. Its
+beats are freed one a cycle as they arrive, or from the job start for beats
+that arrived before it.
 
 3.2 Insertion
 -------------
@@ -333,10 +342,15 @@ field's range and stored. A read returns the stored value. For example, writing
 A write to any configuration register of context ``c`` sets
 ``CFG_PENDING[c]`` and sends the seven fields of that context to the core
 together, by a level request and acknowledge with the data held stable. The
-bit clears when the core has taken the values. A write to a context whose
-previous values are still crossing waits with ``apb_pready`` low until the core
-has taken them (a few APB cycles). While the core is in reset the write
-completes at once, and the values are sent when the core is up again.
+bit clears when the core has taken the values. While the core is up, at the
+rated clocks, the core takes a write's values at most 4 APB cycles after the
+write completes (3 when no earlier values of that context are still
+crossing). A write to a context whose previous values are still crossing
+waits with ``apb_pready`` low until the core has taken them, at most 4 APB
+cycles. While the core is in reset the write completes at once, and the
+values are sent when the core is up again. ``CFG_PENDING[c]`` is also set
+while the core is not up, and after either reset until the values of context
+``c`` have been sent again.
 
 5.3 Status and snapshot
 -----------------------
@@ -345,14 +359,18 @@ STATUS is held in the APB domain and can always be read. A read of SNAPSHOT
 waits with ``apb_pready`` low while the core copies its busy flags and counters
 into the snapshot registers, and returns the busy flags. STEPS and CYCLES
 return the values of the last snapshot. ``CTX_BUSY[c]`` is set while context
-``c`` has a job in its engine whose job-end record has not left the engine.
-STEPS counts the engine's steps since the core reset. CYCLES counts the cycles
+``c`` has a job in its engine, until the job-end record has left the engine
+and every beat of the job has been freed (``sts_busy``, section 8). STEPS
+counts the engine's steps since the core reset. CYCLES counts the cycles
 since the core reset in which any of the engine's contexts was busy.
 
 A read of SNAPSHOT, STEPS or CYCLES while the core is not up completes with
 ``apb_pslverr`` set and read data 0. A snapshot that is in progress when a
-core reset starts completes in the same way. With ECO 1, a read of STALL
-while the core is not up completes with the same error. The register file
+core reset starts completes in the same way. The copies then hold either the
+last completed snapshot or the values that the cut one took. With ECO 1, a
+read of STALL while the core is not up completes with the same error. Every
+other access, writes included, completes without ``apb_pslverr``. The
+register file
 sees the core go down and up through a two-flop synchronizer, as
 ``STATUS[0]`` shows it, so a read in the first APB cycles of a core reset
 can still complete normally.
@@ -538,7 +556,7 @@ out_valid       out    1     record valid
 out_ready       in     1     record ready
 out_data        out    256   record, local context in bits 1:0, bits 3:2 zero
 out_last        out    1     job-end record
-cfg_valid       in     1     configuration update (one cycle)
+cfg_valid       in     1     configuration update (one cycle, section 3.1)
 cfg_ctx         in     2     local context of the update
 cfg_enable      in     1     enable
 cfg_window      in     13    window
@@ -548,7 +566,7 @@ cfg_rep0        in     13    initial repeat offset 0
 cfg_rep1        in     13    initial repeat offset 1
 cfg_rep2        in     13    initial repeat offset 2
 sts_ready       out    1     head tables cleared after the last reset
-sts_busy        out    4     local context has a job in the engine
+sts_busy        out    4     local context has a job in the engine (below)
 sts_steps       out    32    steps since reset
 sts_cycles      out    32    cycles since reset with any local context busy
 =============== ====== ===== ===========================================================
@@ -556,4 +574,9 @@ sts_cycles      out    32    cycles since reset with any local context busy
 ``in_ready`` and ``out_ready`` follow the skid-buffer rule: a transfer takes
 place in every cycle where valid and ready are both high, and ready depends
 only on registers. The top accepts a beat for the engine only with credit, so
-``in_ready`` is low only until ``sts_ready`` rises.
+``in_ready`` is low only until ``sts_ready`` rises. ``sts_ready`` and
+``in_ready`` rise 260 cycles after ``rst_n`` rises at the engine's port.
+
+``sts_busy`` of a local context is set 5 cycles after the first beat of its
+job is taken. It is cleared 2 cycles after the job-end record is taken or 1
+cycle after the job's last ``in_free`` pulse, whichever is later.

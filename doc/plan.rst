@@ -230,7 +230,11 @@ written in the cycle after it reaches the stager, and the walkers retry.
 At seven cycles a step, four walkers reach 4/7 = 0.57 steps a cycle when no
 conflicts occur. The target is 0.40 steps a cycle per partition on the
 throughput workload, which leaves 30% of the cycles for bank conflicts between
-walkers and for the work between positions. The reference model estimates
+walkers and for the work between positions. The throughput workload is the
+case generator's ``workload`` case (1,500 bytes of word-list text per
+context, in two jobs on every third context) on all 16 contexts with their
+reset configuration, sent round-robin to the contexts whose
+``s_axis_ctx_ready`` bit is high, with ``m_axis_tready`` always high. The reference model estimates
 the conflicts (``model/throughput.py``), and the testbench measures the
 figure on the RTL (``FIGURE steps_per_kcycle``).
 

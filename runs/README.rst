@@ -114,6 +114,7 @@ rel12d-so-engine  mf_engine  sign-off     +30.5    0       +11.9   -          0 
 rel12d-so-top     altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,748 core  ``release-1.2.rst``, OPEN on ir
 rel12d-patch1-so  altmuhl_mf sign-off     -        -       -       -          -      -             ``release-1.2.rst``, stopped in DRC
 rel12d-1300-rel   altmuhl_mf release      -        -       -       -          -      -             ``release-1.2.rst``, stopped
+spec-1            both       simulation   -        -       -       -          -      -             ``spec-1.rst``, port figures
 ================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
