@@ -10,6 +10,7 @@ import tempfile
 from pathlib import Path
 
 STAGES = ["eco", "route", "cts", "place"]
+ROUTED = ("route", "eco")
 
 SETUP_PATTERNS = [
     re.compile(r"^worst setup slack\s+(-?[\d.]+)\s*ps", re.M),
@@ -49,14 +50,23 @@ def first_figure(patterns, texts):
 
 
 def read_figures(level, stage, folder):
-    timing = [p.read_text(errors="replace") for p in sorted(folder.glob("timing.rpt"))]
-    timing += [p.read_text(errors="replace") for p in sorted(folder.glob("report_slow.log"))]
-    hold_texts = [p.read_text(errors="replace") for p in sorted(folder.glob("report_fast.log"))]
-    hold_texts += timing
+    slow = [p.read_text(errors="replace") for p in sorted(folder.glob("timing.rpt"))]
+    slow += [p.read_text(errors="replace") for p in sorted(folder.glob("report_slow.log"))]
+    fast = [p.read_text(errors="replace") for p in sorted(folder.glob("timing_fast.rpt"))]
+    fast += [p.read_text(errors="replace") for p in sorted(folder.glob("report_fast.log"))]
 
+    # Hold is set at the fast corner, which a routed stage must report. The
+    # worse of the two corners is judged.
+    hold_slow = first_figure(HOLD_PATTERNS, slow)
+    hold_fast = first_figure(HOLD_PATTERNS, fast)
+    if stage in ROUTED:
+        hold = None if hold_slow is None or hold_fast is None else min(hold_slow, hold_fast)
+    else:
+        hold = hold_fast if hold_fast is not None else hold_slow
     figures = {
-        "setup": first_figure(SETUP_PATTERNS, timing),
-        "hold": first_figure(HOLD_PATTERNS, hold_texts),
+        "setup": first_figure(SETUP_PATTERNS, slow),
+        "hold": hold,
+        "hold_corners": (hold_slow, hold_fast),
         "drc": None,
     }
     if stage == "eco":
@@ -99,14 +109,22 @@ def judge(level, stage, figures, keys, grade=""):
         value = figures[name]
         key = f"flow-{level}{grade}-{name}"
         if value is None:
-            if name == "drc" and stage not in ("route", "eco"):
+            if name == "drc" and stage not in ROUTED:
+                continue
+            if name == "hold" and stage in ROUTED:
+                failures.append(f"{level} {stage}: no hold figure at both corners in the stage's reports")
                 continue
             failures.append(f"{level} {stage}: no {name} figure in the stage's reports")
             continue
         bad = value > 0 if name == "drc" else value < 0
         unit = "" if name == "drc" else " ps"
         state = "listed" if bad and key in keys else ("FAIL" if bad else "ok")
-        lines.append(f"{level:11s} {stage:6s} {name:6s} {value:10.1f}{unit:3s} {state}")
+        corners = ""
+        if name == "hold" and "hold_corners" in figures:
+            corners = "  ({})".format(", ".join(
+                f"{corner} {'none' if figure is None else f'{figure:.1f} ps'}"
+                for corner, figure in zip(("slow", "fast"), figures["hold_corners"])))
+        lines.append(f"{level:11s} {stage:6s} {name:6s} {value:10.1f}{unit:3s} {state}{corners}")
         if bad and key not in keys:
             failures.append(f"{level} {stage}: {name} {value}{unit}, and signoff/pending has no row {key}")
     return lines, failures
@@ -158,6 +176,7 @@ def selftest():
         folder.mkdir(parents=True)
         (folder / "blk.odb").write_text("")
         (folder / "timing.rpt").write_text("worst setup slack  -12.5 ps\nworst hold slack   3.0 ps\n")
+        (folder / "timing_fast.rpt").write_text("worst setup slack  80.0 ps\nworst hold slack   2.0 ps\n")
         (folder / "route.txt").write_text("[INFO DRT-0199]   Number of violations = 4.\n")
 
         pending.write_text("")
@@ -175,11 +194,21 @@ def selftest():
         eco.mkdir()
         (eco / "blk.odb").write_text("")
         (eco / "timing.rpt").write_text("worst setup slack  5.0 ps\nworst hold slack   3.0 ps\n")
+        (eco / "report_fast.log").write_text("worst slack min 2.0\n")
         (eco / "eco.rpt").write_text("eco: router violations after the ECO: 2\n")
         eco_routed = run(build, ["blk"], Path(scratch) / "none")
         (eco / "eco.rpt").write_text("eco: nothing to place or route\n")
         (folder / "route.txt").write_text("[INFO DRT-0199]   Number of violations = 0.\n")
         eco_unchanged = run(build, ["blk"], Path(scratch) / "none")
+
+        # Hold at the fast corner: negative, listed, and not reported
+        (eco / "report_fast.log").write_text("worst slack min -1.5\n")
+        fast_negative = run(build, ["blk"], Path(scratch) / "none")
+        pending.write_text("flow-blk-hold  -1.5 ps\n")
+        fast_listed = run(build, ["blk"], pending)
+        (eco / "report_fast.log").unlink()
+        fast_missing = run(build, ["blk"], Path(scratch) / "none")
+        (eco / "timing_fast.rpt").write_text("worst hold slack   2.0 ps\n")
         (eco / "eco.rpt").write_text("eco: level blk\n")
         eco_unread = run(build, ["blk"], Path(scratch) / "none")
 
@@ -195,6 +224,7 @@ def selftest():
         patch_unread = run(build, [], Path(scratch) / "none", patch=patch)
     ok = (unlisted == 1 and listed == 0 and other_grade == 1 and grade_listed == 0 and unread == 1
           and eco_routed == 1 and eco_unchanged == 0 and eco_unread == 1
+          and fast_negative == 1 and fast_listed == 0 and fast_missing == 1
           and patch_unlisted == 1 and patch_listed == 0 and patch_unread == 1)
     print("SELFTEST " + ("PASS" if ok else "FAIL"))
     return 0 if ok else 1

@@ -110,7 +110,7 @@ $(ENGINE_BUILD)/place/mf_engine.odb: $(ENGINE_BUILD)/place/inputs.sha
 $(ENGINE_BUILD)/place/mf_engine.def: $(ENGINE_BUILD)/place/mf_engine.odb \
 	  $(ENGINE_DIR)/report.tcl $(ENGINE_DIR)/libraries.tcl $(ENGINE_DIR)/picture.tcl \
 	  $(ROOT)/scripts/check_floorplan.py
-	$(call engine_report,place)
+	$(call engine_report,place,slow)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan-engine
 	mkdir -p $(dir $(ENGINE_PICTURE))
 	cd $(ENGINE_BUILD)/place && QT_QPA_PLATFORM=offscreen ENGINE_DEF=mf_engine.def \
@@ -127,11 +127,15 @@ check-floorplan-engine:
 	  --lef $(ENGINE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(ENGINE_LEFS)) \
 	  --chains 8 | tee $(ENGINE_BUILD)/place/floorplan_check.txt; exit $${PIPESTATUS[0]}
 
-# Saves the stage's DEF and reports timing at the slow corner.
+# The slow corner's session saves the stage's DEF and reports its timing,
+# and a session of its own reports the routed stages at the fast corner.
+# The fast session reads the project's constraints, because the stage's
+# written ones name the slow corner's library for the input drivers.
 define engine_report
-	cd $(ENGINE_BUILD)/$(1) && ENGINE_DB=mf_engine.odb ENGINE_STAGE=$(1) \
-	  ENGINE_SDC_FILE=mf_engine.sdc ENGINE_PLATFORM=$(ENGINE_PLATFORM) \
-	  $(PNR_EXE) -no_init -threads $(ENGINE_THREADS) -exit $(ENGINE_DIR)/report.tcl > report.log 2>&1
+	cd $(ENGINE_BUILD)/$(1) && ENGINE_DB=mf_engine.odb ENGINE_STAGE=$(1) ENGINE_CORNER=$(2) \
+	  ENGINE_SDC_FILE=$(if $(filter fast,$(2)),$(ENGINE_SDC),mf_engine.sdc) ENGINE_PLATFORM=$(ENGINE_PLATFORM) \
+	  $(PNR_EXE) -no_init -threads $(ENGINE_THREADS) -exit $(ENGINE_DIR)/report.tcl \
+	  > report$(if $(filter fast,$(2)),_fast).log 2>&1
 endef
 
 # --------------------------------------------------------------------------
@@ -150,7 +154,7 @@ $(ENGINE_BUILD)/cts/mf_engine.odb: $(ENGINE_BUILD)/cts/inputs.sha
 	cp $(ENGINE_RESULTS)/4_cts.sdc $(ENGINE_BUILD)/cts/mf_engine.sdc
 
 $(ENGINE_BUILD)/cts/mf_engine.def: $(ENGINE_BUILD)/cts/mf_engine.odb $(ENGINE_DIR)/report.tcl $(ENGINE_DIR)/libraries.tcl
-	$(call engine_report,cts)
+	$(call engine_report,cts,slow)
 
 cts-engine: $(ENGINE_BUILD)/cts/mf_engine.def
 
@@ -169,7 +173,8 @@ $(ENGINE_BUILD)/route/mf_engine.odb: $(ENGINE_BUILD)/route/inputs.sha
 	cp $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/route/mf_engine.gds
 
 $(ENGINE_BUILD)/route/mf_engine.def: $(ENGINE_BUILD)/route/mf_engine.odb $(ENGINE_DIR)/report.tcl $(ENGINE_DIR)/libraries.tcl
-	$(call engine_report,route)
+	$(call engine_report,route,slow)
+	$(call engine_report,route,fast)
 
 route-engine: $(ENGINE_BUILD)/route/mf_engine.def
 
@@ -212,7 +217,8 @@ $(ENGINE_BUILD)/eco/mf_engine.gds: $(ENGINE_BUILD)/eco/inputs.sha
 	cp $(ENGINE_ECO_RESULTS)/6_final.gds $@
 
 $(ENGINE_BUILD)/eco/timing.rpt: $(ENGINE_BUILD)/eco/mf_engine.gds $(ENGINE_DIR)/report.tcl $(ENGINE_DIR)/libraries.tcl
-	$(call engine_report,eco)
+	$(call engine_report,eco,slow)
+	$(call engine_report,eco,fast)
 
 eco-engine: $(ENGINE_BUILD)/eco/timing.rpt
 

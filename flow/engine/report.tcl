@@ -1,19 +1,29 @@
 # ==========================================================================
-# report.tcl : DEF and slow-corner timing of an engine stage
+# report.tcl : DEF and timing of an engine stage at one corner
 # ==========================================================================
 
 set platform $::env(ENGINE_PLATFORM)
 set stage    $::env(ENGINE_STAGE)
+set corner   slow
+if {[info exists ::env(ENGINE_CORNER)]} {
+  set corner $::env(ENGINE_CORNER)
+}
+set process [dict get {slow SS fast FF} $corner]
 
 source [file join [file dirname [info script]] libraries.tcl]
-read_engine_views $platform SS
+read_engine_views $platform $process
 
 read_db $::env(ENGINE_DB)
+if {$corner eq "fast" && $stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ENGINE_SDC_FILE)
 source $platform/setRC.tcl
 
-write_def mf_engine.def
-write_verilog mf_engine.v
+if {$corner eq "slow"} {
+  write_def mf_engine.def
+  write_verilog mf_engine.v
+}
 
 # --------------------------------------------------------------------------
 # Parasitics
@@ -21,8 +31,8 @@ write_verilog mf_engine.v
 
 if {$stage in {route eco}} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef mf_engine_slow.spef
-  read_spef mf_engine_slow.spef
+  write_spef mf_engine_$corner.spef
+  read_spef mf_engine_$corner.spef
 } else {
   if {$stage eq "cts"} {
     set_wire_rc -clock -layer M5
@@ -71,6 +81,18 @@ proc report_ends {report title} {
     puts $report [format "  %-32s %d" $key $value]
   }
   puts $report ""
+}
+
+# The fast corner gives hold, the slow one setup and the stage's figures
+if {$corner eq "fast"} {
+  set report [open timing_fast.rpt w]
+  report_ends $report "stage $stage, fast corner, flow constraints (scan_en and test_mode free)"
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  report_ends $report "stage $stage, fast corner, functional mode (scan_en and test_mode at 0)"
+  close $report
+  report_checks -path_delay min -group_path_count 5 -digits 1 > worst_hold_fast.rpt
+  exit
 }
 
 set report [open timing.rpt w]
