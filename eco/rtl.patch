@@ -169,33 +169,90 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
    output logic             core_up
  );
  
-@@ -95,6 +98,7 @@
+@@ -59,16 +62,17 @@
+   logic ack;
+   logic apb_ack;
+   logic capture;
++  logic taken;
+ 
+   // A request is dropped when the core goes down, which ends the read with
+-  // an error
++  // an error. A new one waits until the confirmation of the last has fallen.
+   always_ff @(posedge apb_clk) begin
+     if (!apb_rst_n || !apb_core_up)
+       request <= 1'b0;
+     else if (request)
+       request <= !apb_ack;
+     else
+-      request <= snap_request && !apb_ack;
++      request <= snap_request && !apb_ack && !taken;
+   end
+ 
+   assign capture = request && apb_ack && apb_core_up;
+@@ -84,6 +88,17 @@
+     .q     (apb_ack)
+   );
+ 
++  // A SNAPSHOT read that returns its data confirms the copy to the core.
++  // The level stays until the acknowledge falls, at least one APB cycle,
++  // so that the core sees it even when an APB reset follows at once, and it
++  // falls before the next request rises.
++  always_ff @(posedge apb_clk) begin
++    if (!apb_rst_n)
++      taken <= 1'b0;
++    else
++      taken <= (snap_request && snap_done) || (taken && apb_ack);
++  end
++
+   // ------------------------------------------------------------------------
+   // Snapshot, core side
+   // ------------------------------------------------------------------------
+@@ -95,6 +110,9 @@
    logic [15:0]      hold_busy;
    logic [3:0][31:0] hold_steps;
    logic [3:0][31:0] hold_cycles;
 +  logic [15:0]      hold_stall;
++  logic             core_taken;
++  logic             held;
  
    mf_sync #(
      .RESET_VAL (1'b1)
-@@ -105,7 +109,8 @@
+@@ -105,7 +123,25 @@
      .q     (core_request)
    );
  
 -  assign serve = core_request && armed && core_up;
 +  assign serve       = core_request && armed && core_up;
 +  assign stall_clear = serve;
++
++  mf_sync u_taken_sync (
++    .clk   (clk),
++    .rst_n (rst_n),
++    .d     (taken),
++    .q     (core_taken)
++  );
++
++  // The flags clear when they are served, and their copy stays held in the
++  // core until the APB side confirms it. A copy that an APB reset kept
++  // from software joins the next one.
++  always_ff @(posedge clk) begin
++    if (!rst_n)
++      held <= 1'b0;
++    else
++      held <= serve || (held && !core_taken);
++  end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -128,6 +133,7 @@
+@@ -128,6 +164,7 @@
      hold_busy   <= sts_busy;
      hold_steps  <= sts_steps;
      hold_cycles <= sts_cycles;
-+    hold_stall  <= sts_stall;
++    hold_stall  <= sts_stall | (hold_stall & {16{held}});
    end
  
    // ------------------------------------------------------------------------
-@@ -149,10 +155,12 @@
+@@ -149,10 +186,12 @@
        snap_busy   <= '0;
        snap_steps  <= '0;
        snap_cycles <= '0;

@@ -25,6 +25,7 @@ except = [
   "u_apb_regs._3024_",
   "u_apb_regs._3063_",
   "u_apb_regs._4417_",
+  "u_status_cross._1418_",
   "u_apb_regs._2595_",
   "u_apb_regs._3099_",
   "u_apb_regs._3100_",
@@ -69,6 +70,7 @@ except = [
   "u_apb_regs._3060_",
   "u_apb_regs._3061_",
   "rebuffer4559",
+  "u_status_cross._1417_",
   "u_apb_regs._2589_",
   "u_apb_regs._2591_",
   "u_apb_regs._2594_",
@@ -114,6 +116,7 @@ except = [
   "u_apb_regs._3059_",
   "u_status_cross._0951_",
   "u_apb_regs._3062_",
+  "u_apb_regs._4416_",
   "rebuffer4340",
   "u_apb_regs._2779_",
   "rebuffer4430",

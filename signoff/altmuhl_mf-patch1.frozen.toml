@@ -25,6 +25,7 @@ except = [
   "u_apb_regs._3030_",
   "u_apb_regs._3072_",
   "u_apb_regs._4407_",
+  "u_status_cross._1418_",
   "u_apb_regs._2581_",
   "u_apb_regs._2583_",
   "u_apb_regs._2648_",
@@ -71,6 +72,7 @@ except = [
   "u_apb_regs._3031_",
   "rebuffer4519",
   "u_apb_regs._3071_",
+  "u_status_cross._1417_",
   "u_status_cross._0957_",
   "u_apb_regs._3074_",
   "u_apb_regs._3111_",
@@ -104,6 +106,7 @@ except = [
   "u_apb_regs._3028_",
   "u_apb_regs._3032_",
   "u_apb_regs._3070_",
+  "u_apb_regs._4406_",
   "rebuffer4510",
   "u_apb_regs._2674_",
   "rebuffer4384",
