@@ -478,8 +478,9 @@ every engine in mid-traffic. The first input that an engine sees after its
 reset is a configuration update, once every engine has cleared its head
 tables, and its first beat comes only after the stream opens.
 
-ECO 1 adds the run ``stall_flags`` for the flags of section 5.4 and their
-resets. Its checks are listed in the following table.
+ECO 1 adds the runs ``stall_flags`` and ``snapshot_cut`` for the flags of
+section 5.4 and their resets. Their checks are listed in the following
+table.
 
 ========= ======================= ================ ===========================================
 Reset     Test                    Run              What is checked
@@ -495,6 +496,10 @@ APB       alone in mid-traffic    ``stall_flags``  The core flags are kept, and 
                                                    snapshot after the reset returns them.
 both      first-cycle access      ``stall_flags``  A read of STALL in the first cycle after
                                                    each reset.
+APB       cut snapshot read       ``snapshot_cut`` An event before a SNAPSHOT read that the
+                                                   reset cuts, in each access cycle. The event
+                                                   appears in the first snapshot after the
+                                                   reset, and only there.
 ========= ======================= ================ ===========================================
 
 7. Shared resources and ordering

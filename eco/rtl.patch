@@ -23,7 +23,11 @@ diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
      .in_valid         (in_valid),
      .in_ready         (in_ready),
      .in_ctx           (in_ctx),
-@@ -160,6 +164,7 @@
+@@ -157,9 +161,11 @@
+   logic [15:0]       cfg_pending;
+   logic              snap_request;
+   logic              snap_done;
++  logic              snap_taken;
    logic [15:0]       snap_busy;
    logic [3:0][31:0]  snap_steps;
    logic [3:0][31:0]  snap_cycles;
@@ -31,8 +35,11 @@ diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
  
    mf_apb_regs u_apb_regs (
      .clk          (apb_pclk),
-@@ -183,7 +188,8 @@
+@@ -181,9 +187,11 @@
+     .cfg_pending  (cfg_pending),
+     .snap_request (snap_request),
      .snap_done    (snap_done),
++    .snap_taken   (snap_taken),
      .snap_busy    (snap_busy),
      .snap_steps   (snap_steps),
 -    .snap_cycles  (snap_cycles)
@@ -41,7 +48,11 @@ diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
    );
  
    mf_cfg_cross u_cfg_cross (
-@@ -214,6 +220,7 @@
+@@ -211,9 +219,11 @@
+     .apb_stream_open (apb_stream_open),
+     .snap_request    (snap_request),
+     .snap_done       (snap_done),
++    .snap_taken      (snap_taken),
      .snap_busy       (snap_busy),
      .snap_steps      (snap_steps),
      .snap_cycles     (snap_cycles),
@@ -49,7 +60,7 @@ diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
      .clk             (clk),
      .rst_n           (core_reset[3]),
      .stream_open     (stream_open),
-@@ -221,6 +228,8 @@
+@@ -221,6 +231,8 @@
      .sts_busy        (sts_busy),
      .sts_steps       (sts_steps),
      .sts_cycles      (sts_cycles),
@@ -61,8 +72,11 @@ diff -ru a/rtl/altmuhl_mf.sv b/rtl/altmuhl_mf.sv
 diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
 --- a/rtl/mf_apb_regs.sv
 +++ b/rtl/mf_apb_regs.sv
-@@ -28,10 +28,11 @@
+@@ -26,12 +26,14 @@
+ 
+   output logic              snap_request,
    input  logic              snap_done,
++  output logic              snap_taken,
    input  logic [15:0]       snap_busy,
    input  logic [3:0][31:0]  snap_steps,
 -  input  logic [3:0][31:0]  snap_cycles
@@ -75,7 +89,7 @@ diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
  
    // Field positions in a context word: lowest bit and width
    localparam int FIELDS = 7;
-@@ -50,6 +51,7 @@
+@@ -50,6 +52,7 @@
    logic       is_id;
    logic       is_status;
    logic       is_snapshot;
@@ -83,7 +97,7 @@ diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
    logic       is_counter;
    logic       is_context;
    logic [3:0] context_index;
-@@ -63,6 +65,7 @@
+@@ -63,6 +66,7 @@
    assign is_id          = aligned && paddr[11:2] == 10'h000;
    assign is_status      = aligned && paddr[11:2] == 10'h001;
    assign is_snapshot    = aligned && paddr[11:2] == 10'h002;
@@ -91,7 +105,7 @@ diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
    assign is_counter     = aligned && paddr[11:5] == 7'h02;
    assign is_context     = aligned && paddr[11:10] == 2'b00 && paddr[9] != paddr[8] && paddr[4:2] != 3'd7;
    assign context_index  = {paddr[9], paddr[7:5]};
-@@ -81,7 +84,7 @@
+@@ -81,9 +85,13 @@
    logic error;
  
    assign context_stall = is_context && cfg_pending[context_index] && core_up;
@@ -99,8 +113,14 @@ diff -ru a/rtl/mf_apb_regs.sv b/rtl/mf_apb_regs.sv
 +  assign status_error  = (is_snapshot || is_stall || is_counter) && !core_up;
    assign snap_request  = access && !pwrite && is_snapshot && core_up;
  
++  // A SNAPSHOT read returns its data in the cycle that the master samples
++  // apb_pready, without error
++  assign snap_taken = psel && penable && pready && !pslverr && !pwrite && is_snapshot;
++
    always_comb begin
-@@ -124,6 +127,8 @@
+     complete = 1'b1;
+     error    = 1'b0;
+@@ -124,6 +132,8 @@
        read_value = {cfg_pending, 14'd0, stream_open, core_up};
      if (is_snapshot)
        read_value = {16'd0, snap_busy};
@@ -152,7 +172,11 @@ diff -ru a/rtl/mf_distributor.sv b/rtl/mf_distributor.sv
 diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
 --- a/rtl/mf_status_cross.sv
 +++ b/rtl/mf_status_cross.sv
-@@ -13,6 +13,7 @@
+@@ -10,9 +10,11 @@
+   output logic             apb_stream_open,
+   input  logic             snap_request,
+   output logic             snap_done,
++  input  logic             snap_taken,
    output logic [15:0]      snap_busy,
    output logic [3:0][31:0] snap_steps,
    output logic [3:0][31:0] snap_cycles,
@@ -160,7 +184,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
  
    input  logic             clk,
    input  logic             rst_n,
-@@ -21,6 +22,8 @@
+@@ -21,6 +23,8 @@
    input  logic [15:0]      sts_busy,
    input  logic [3:0][31:0] sts_steps,
    input  logic [3:0][31:0] sts_cycles,
@@ -169,7 +193,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
    output logic             core_up
  );
  
-@@ -59,16 +62,17 @@
+@@ -59,16 +63,17 @@
    logic ack;
    logic apb_ack;
    logic capture;
@@ -189,7 +213,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
    end
  
    assign capture = request && apb_ack && apb_core_up;
-@@ -84,6 +88,17 @@
+@@ -84,6 +89,17 @@
      .q     (apb_ack)
    );
  
@@ -201,13 +225,13 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
 +    if (!apb_rst_n)
 +      taken <= 1'b0;
 +    else
-+      taken <= (snap_request && snap_done) || (taken && apb_ack);
++      taken <= snap_taken || (taken && apb_ack);
 +  end
 +
    // ------------------------------------------------------------------------
    // Snapshot, core side
    // ------------------------------------------------------------------------
-@@ -95,6 +110,9 @@
+@@ -95,6 +111,9 @@
    logic [15:0]      hold_busy;
    logic [3:0][31:0] hold_steps;
    logic [3:0][31:0] hold_cycles;
@@ -217,7 +241,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
  
    mf_sync #(
      .RESET_VAL (1'b1)
-@@ -105,7 +123,25 @@
+@@ -105,7 +124,25 @@
      .q     (core_request)
    );
  
@@ -244,7 +268,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -128,6 +164,7 @@
+@@ -128,6 +165,7 @@
      hold_busy   <= sts_busy;
      hold_steps  <= sts_steps;
      hold_cycles <= sts_cycles;
@@ -252,7 +276,7 @@ diff -ru a/rtl/mf_status_cross.sv b/rtl/mf_status_cross.sv
    end
  
    // ------------------------------------------------------------------------
-@@ -149,10 +186,12 @@
+@@ -149,10 +187,12 @@
        snap_busy   <= '0;
        snap_steps  <= '0;
        snap_cycles <= '0;

@@ -12,7 +12,7 @@ PATCH1_CONFIG  := signoff/altmuhl_mf$(GRADE_NAME)-patch1.toml
 PATCH1_START   := $(BUILD)/altmuhl_mf/eco/altmuhl_mf.odb
 PATCH1_THREADS ?= 4
 PATCH1_PATCHES := $(sort $(wildcard eco/*.patch))
-PATCH1_RUNS    := +test=stall_flags
+PATCH1_RUNS    := +test=stall_flags,snapshot_cut
 
 # Build folder as the project root names it, for the design file
 PATCH1_REL := $(patsubst $(ROOT)/%,%,$(PATCH1_SRC))
