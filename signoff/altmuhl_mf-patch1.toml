@@ -139,8 +139,8 @@ reason = "APB reset pin, asynchronous, into the APB reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cross.request", "u_status_cross.request"]
-reason = "configuration and snapshot requests are levels held until their acknowledge, sampled by two core flops"
+from   = ["u_cfg_cross.request", "u_status_cross.request", "u_status_cross.taken"]
+reason = "configuration and snapshot requests are levels held until their acknowledge, and the snapshot's confirmation a level held until the acknowledge falls, each sampled by two core flops"
 
 [[crossing]]
 scheme = "synchroniser"
