@@ -844,8 +844,8 @@ patch1-handoff`` to ``build/grade-1300/patch1/handoff``), with the files,
 corners and view scripts of section 1, from the ECO stage's layout. The
 engine's views are written again from the engine's unchanged database. The
 views of both grades were compared with the released sets of the same
-grade, as the following table gives (runs patch1-handoff-1 and
-patch1-1300-handoff-1, Altmuhl-MF run records, release 1.2).
+grade, as the following table gives (runs patch1-handoff-2 and
+patch1-1300-handoff-2, Altmuhl-MF run records, run patch1-2).
 
 =========================== ===================================================
 File                        ECO 1 against the released set of its grade
@@ -857,7 +857,7 @@ File                        ECO 1 against the released set of its grade
 ``altmuhl_mf.v``,
 ``altmuhl_mf_*.spef``
 ``altmuhl_mf_*.lib``        the ECO's timing models: the port arcs of section 9
-                            within 1.9 ps of the released ones at 1200 MHz and
+                            within 2.1 ps of the released ones at 1200 MHz and
                             1.7 ps at 1300 MHz
 ``altmuhl_mf_func.sdc``,    the same delays, loads and drivers; the port delays
 ``altmuhl_mf_shift.sdc``    name another reference register, since the ECO's
@@ -865,13 +865,13 @@ File                        ECO 1 against the released set of its grade
                             8.1)
 =========================== ===================================================
 
-The ECO adds 48 flops to the top, each a scan flop stitched into an
+The ECO adds 52 flops to the top, each a scan flop stitched into an
 existing chain of its own clock: chains 33, 34 and 35 grow to 1,725, 1,721
-and 1,731 flops at 1200 MHz (1,721, 1,725 and 1,731 at the grade), and
-chain 36 on ``apb_pclk`` to 2,479, so that the longest chain takes 2,479
-shift cycles, 24.8 us at 10 ns. The block then holds 84,143 scan flops,
+and 1,734 flops at 1200 MHz (1,721, 1,725 and 1,734 at the grade), and
+chain 36 on ``apb_pclk`` to 2,480, so that the longest chain takes 2,480
+shift cycles, 24.8 us at 10 ns. The block then holds 84,147 scan flops,
 none outside a chain, and the scan shift simulation of every chain passed
 on both ECO'd netlists. Sections 2 to 8 and 10 hold for the ECO'd tops as
 written otherwise. Their sign-off status is that of section 11: the
 command's static drop item stays open on the reason given there, and every
-other check passed (Altmuhl-MF run records, release 1.2).
+other check passed (Altmuhl-MF run records, run patch1-2).

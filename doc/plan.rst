@@ -652,9 +652,19 @@ same edge clears them in the distributor, with the event of that cycle set
 again. The APB side copies them on the snapshot's other clock gate, behind
 the same synchronized acknowledge as the counters, so the crossing is the
 qualified one of section 5.4 with one more word. The register file reads
-them at 0x00C. The change adds 48 flops: 16 flags on ``core_clk``, 16 held
-copies on the snapshot's gated core clock and 16 APB copies on the APB
-side's gated clock.
+them at 0x00C.
+
+The core holds its copy until the APB side confirms that a SNAPSHOT read
+returned it. The register file marks the cycle in which the master samples
+``apb_pready`` of such a read without error, and a level set there crosses
+to the core through a two-flop synchronizer. It stays high until the
+acknowledge falls, at least one APB cycle, so the core sees it even when an
+APB reset follows at once, and the next request waits until it has fallen.
+A copy that is not confirmed, because an APB reset cut the read, joins the
+next copy, and a core reset clears it with the flags. The change adds 52
+flops: 16 flags on ``core_clk``, 16 held copies on the snapshot's gated core
+clock, 16 APB copies on the APB side's gated clock, the confirmation on
+``apb_clk``, and its synchronizer and the held marker on ``core_clk``.
 
 13.2 Method
 -----------
@@ -666,8 +676,8 @@ top as the released flow leaves it, after its post-route stage.
    so that registers keep their names.
 2. The equivalence checker compares the released and the patched netlist
    register by register. The changed registers are those whose data
-   differ, 16 bits of ``prdata`` and ``pslverr`` at both grades, and the
-   new ones are those without a partner.
+   differ, 16 bits of ``prdata``, ``pslverr`` and the snapshot request at
+   both grades, and the new ones are those without a partner.
 3. The data cone of each such register is copied from the patched netlist,
    back to register outputs and ports. A cone net whose function equals a
    net that the routed top still has, on every assignment of its inputs
@@ -694,22 +704,23 @@ limits, ``signoff/altmuhl_mf-patch1.toml`` and
 ``signoff/altmuhl_mf-1300-patch1.toml``. Its ``[frozen]`` table starts from
 the grade's routed top and keeps ports, pins, pin order, outline and the
 placement of every start cell but the swept ones. Its goals were set from
-the patch's size before the first run. The results of run patch1-1 are
-given in the following table.
+the patch's size before the first run of release 1.2, and they hold for the
+mended patch. The results of run patch1-2 are given in the following table.
 
 =================== ================= ================== ==================
 Figure              Goal              Release 1.0        1300 MHz grade
 =================== ================= ================== ==================
-Cells added         650, 710          559                648
-Cells removed       150, 180          102                118
+Cells added         650, 710          591                635
+Cells removed       150, 180          105                121
 Start cells moved   0                 0                  0
-Nets routed again   1,600, 1,700      1,313              1,432
-Setup after the ECO                   +63.6 ps           +15.1 ps
-Hold after the ECO                    +18.3 ps           +16.6 ps
+Nets routed again   1,600, 1,700      1,357              1,430
+Setup after the ECO                   +62.6 ps           +15.1 ps
+Hold after the ECO                    +18.5 ps           +18.1 ps
 =================== ================= ================== ==================
 
 The nets routed again are the stage's own count. The sign-off command's
-``[frozen]`` check passed at both grades (runs patch1-so-4 and
-patch1-1300-so-2): 559 and 648 cells added, 102 and 118 removed, none moved
-or resized, and 1,528 and 1,697 nets rerouted by its own count. Release 1.2
-is commit ``588971a`` (Altmuhl-MF run records, release 1.2).
+``[frozen]`` check passed at both grades (runs patch1-so-6 and
+patch1-1300-so-4): 591 and 635 cells added, 105 and 121 removed, none moved
+or resized, and 1,581 and 1,688 nets rerouted by its own count. Release 1.2
+as tagged is commit ``588971a`` (Altmuhl-MF run records, release 1.2), whose
+ECO cleared the flags before the APB side had confirmed the copy.
