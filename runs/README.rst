@@ -11,111 +11,127 @@ ones included, with a record of its own where the table is not enough.
 Slack figures are in ps at the slow corner unless stated, hold at the fast
 corner. A dash marks a figure that the stage does not produce.
 
-================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
-Run               Level      Stage        WNS      TNS     Hold    Overflow   DRC    Area (um2)    Record
-================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
-synth-sizing      mf_engine  synthesis    -161     -       -       -          -      -             ``synth-sizing.rst``
-top-place-1       altmuhl_mf placement    -835     -       +36     -          -      329,697 core  ``top-place-1.rst``
-engine-route-1    mf_engine  routing      +8.1     0       +6.2    10         0      61,260 core   ``engine-route-1.rst``
-engine-route-1    mf_engine  sign-off     +18.8    0       +8.1    -          -      -             slack and electrical only
-top-route-1       altmuhl_mf routing      -1468    -2.5e6  +12.8   1          0      -             ``top-route-1.rst``
-engine-route-2    mf_engine  routing      +24.3    0       +10.9   -          0      61,298 die    M5 straps at 3.6 um
-so-engine-1       mf_engine  sign-off     +30.2    0       +9.6    -          0      60,219 core   ``so-engine-1.rst``
-top-route-2       altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
-flat-1            both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
-so-top-1          altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
-so-engine-lvs2    mf_engine  LVS          -        -       -       -          -      -             placement and LVS passed
-so-engine-ir2     mf_engine  power, IR    -        -       -       -          -      -             IR 0.72% VDD, 0.75% VSS
-so-engine-2       mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   ``so-engine-2.rst``, PASS
-top-route-3       altmuhl_mf routing      +68.5    0       +13.4   2          0      -             ``top-route-3.rst``
-so-top-es6        altmuhl_mf electrical   +77.2    0       +12.5   -          -      -             no slew miss (12 before)
-flat-2            both       flat timing  +32.0    0       +9.0    -          -      -             ``flat-2.rst``
-so-top-2          altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
-ir-spread-1       altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-1.rst``
-ci-2              both       bench        -        -       -       -          -      -             mutants 29/30 and 27/30
-ci-3              both       CI           -        -       -       -          -      -             clean clone, 37 minutes
-so-engine-3       mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   rebuilt, PASS as so-engine-2
-so-top-3          altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-3.rst``, OPEN
-ir-spread-2       altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-2.rst``, bumps
-ci-4              both       CI           -        -       -       -          -      -             clean clone, 35 minutes
-so-top-drc2       altmuhl_mf DRC          -        -       -       -          -      -             second draw of windows, passed
-eco-1             mf_engine  ECO          +26.9    0       +12.4   -          0      39,019 design ``eco-1.rst``, 3,003 hold buffers
-eco-1             altmuhl_mf ECO          +70.6    0       +18.8   -          0      6,712 cells   ``eco-1.rst``, 1,754 hold buffers
-so-engine-4       mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-4.rst``, PASS
-flat-3            both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-3.rst``, func and shift
-so-top-4          altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-4.rst``, OPEN
-ir-spread-3       altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, bad feed
-wells-1           altmuhl_mf LVS          -        -       -       -          -      -             ``wells-1.rst``, 1,509 a copy
-wells-2           altmuhl_mf LVS          -        -       -       -          -      -             ``wells-2.rst``, passed
-so-top-lvs5       altmuhl_mf LVS          -        -       -       -          -      -             regular-threshold taps, passed
-so-engine-5       mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-5.rst``, PASS
-ci-5              both       CI           -        -       -       -          -      -             clean clone, 41 minutes
-ir-spread-4       altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, as ir-spread-3
-so-top-5          altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-5.rst``, OPEN on ir only
-rel-1             both       release bars +30.5    0       +11.9   -          0      -             ``rel-1.rst``, engine PASS
-rel-1             both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
-ci-6              both       CI           -        -       -       -          -      -             clean clone, 36 minutes
-so-top-ir6        altmuhl_mf power, IR    -        -       -       -          -      -             drop row tried again, 9.68%
-so-engine-6       mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.0.rst``, PASS
-so-top-6          altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.0.rst``, OPEN on ir
-rel-2             mf_engine  release bars +30.5    0       +11.9   -          0      -             ``release-1.0.rst``, PASS
-rel-2             altmuhl_mf release bars +60.6    0       +17.8   -          0      -             ``release-1.0.rst``, FAIL on ir
-so-engine-drc     mf_engine  DRC          -        -       -       -          -      -             seeds 2 and 3, passed
-so-top-drc3       altmuhl_mf DRC          -        -       -       -          -      -             seeds 2 and 3, passed
-ci-7              both       CI           -        -       -       -          -      -             clean clone, 43 minutes
-g1300-triage      both       timing       -33.7    -714    +12.4   -          -      -             ``g1300-triage.rst``, 769.2 ps
-g1300-layout-1    mf_engine  ECO          +22.2    0       +12.9   -          0      61,412 die    ``g1300-layout-1.rst``
-g1300-layout-1    altmuhl_mf ECO          +28.3    0       +18.3   -          0      324,939 die   ``g1300-layout-1.rst``
-g1300-so-engine-1 mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``g1300-signoff.rst``, FAIL
-g1300-so-top-1    altmuhl_mf sign-off     -        -       -       -          -      -             stopped for memory
-g1300-flat-1      both       flat timing  +11.3    0       +3.0    -          -      -             ``g1300-signoff.rst``
-g1300-so-top-2    altmuhl_mf sign-off     -        -       -       -          -      -             stopped for memory
-g1300-so-engine-2 mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``g1300-signoff.rst``, PASS
-g1300-so-top-3    altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``g1300-signoff.rst``, ir
-g1300-ir-spread-1 altmuhl_mf own IR       -        -       -       -          -      -             1.156% VDD, 1.255% VSS
-g1300-layout-2    mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-2.rst``, dropped
-g1300-layout-2    both       flat timing  +4.9     0       -2.3    -          -      -             ``g1300-layout-2.rst``, hold
-ci-8              both       CI           -        -       -       -          -      -             clean clone, 30 minutes, passed
-g1300-so-engine-3 mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``release-1.1.rst``, PASS
-g1300-so-top-4    altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
-g1300-rel-1       mf_engine  release bars +25.6    0       +12.3   -          0      -             ``release-1.1.rst``, PASS
-g1300-rel-1       altmuhl_mf release bars +31.2    0       +17.6   -          0      -             ``release-1.1.rst``, FAIL on ir
-rel11-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.1.rst``, PASS
-rel11-so-top      altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
-g1300-ir-retry    altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
-ci-10             both       CI           -        -       -       -          -      -             failed: disk full after 253 s
-ci-11             both       CI           -        -       -       -          -      -             clean clone, 29 minutes, passed
-flat-4            both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-4.rst``, top's own reference
-g1300-layout-3    mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-3.rst``
-g1300-layout-3    altmuhl_mf ECO          +15.6    0       +18.1   -          0      324,939 die   ``g1300-layout-3.rst``, pins as 1.0
-g1300-so-engine-4 mf_engine  sign-off     +11.6    0       +12.1   -          0      60,219 core   ``g1300-layout-3.rst``, PASS
-g1300-so-top-5    altmuhl_mf sign-off     +17.8    0       +17.6   -          0      324,939 core  ``g1300-layout-3.rst``, OPEN on ir
-g1300-flat-2      both       flat timing  +4.9     0       +12.5   -          -      -             ``g1300-layout-3.rst``, -2.3 before
-g1300-ir-spread-2 altmuhl_mf own IR       -        -       -       -          -      -             1.103% VDD, 1.229% VSS
-patch1-1          altmuhl_mf ECO 1        +63.6    0       +18.3   -          0      559 cells     ``patch1-1.rst``, 1200 MHz
-patch1-1          altmuhl_mf ECO 1        +15.1    0       +16.6   -          0      648 cells     ``patch1-1.rst``, 1300 MHz
-patch1-flat-1     both       flat timing  +30.4    0       +12.4   -          -      -             ECO 1 at 1200 MHz
-patch1-1300-flat  both       flat timing  +4.9     0       +12.5   -          -      -             ECO 1 at 1300 MHz
-patch1-so-1       altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-signoff.rst``, stopped
-patch1-so-2       altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, FAIL
-patch1-1300-so-1  altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, ir, record
-ci-12             both       CI           -        -       -       -          -      -             clean clone of 6198b1c, 55 min, passed
-rel12-so-engine   mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``patch1-signoff.rst``, PASS
-patch1-so-3       altmuhl_mf sign-off     -        -       -       -          -      -             killed for memory after 6 min
-patch1-1300-so-2  altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, OPEN on ir
-patch1-so-4       altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, ir only
-patch1-ir-1       altmuhl_mf power, IR    -        -       -       -          -      -             drop items open with the row
-patch1-ir         altmuhl_mf own IR       -        -       -       -          -      -             0.953% VDD, 0.932% VSS
-patch1-1300-ir    altmuhl_mf own IR       -        -       -       -          -      -             1.136% VDD, 1.229% VSS
-patch1-handoff-1  altmuhl_mf hand-off     -        -       -       -          -      -             ``release-1.2.rst``, views equal
-rel12c-try-1      both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, killed for memory
-rel12c-try-2      both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, machine restarted
-rel12d-so-engine  mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.2.rst``, PASS
-rel12d-so-top     altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,748 core  ``release-1.2.rst``, OPEN on ir
-rel12d-patch1-so  altmuhl_mf sign-off     -        -       -       -          -      -             ``release-1.2.rst``, stopped in DRC
-rel12d-1300-rel   altmuhl_mf release      -        -       -       -          -      -             ``release-1.2.rst``, stopped
-spec-1            both       simulation   -        -       -       -          -      -             ``spec-1.rst``, port figures
-================= ========== ============ ======== ======= ======= ========== ====== ============= ===================================
+===================== ========== ============ ======== ======= ======= ========== ====== ============= ===================================
+Run                   Level      Stage        WNS      TNS     Hold    Overflow   DRC    Area (um2)    Record
+===================== ========== ============ ======== ======= ======= ========== ====== ============= ===================================
+synth-sizing          mf_engine  synthesis    -161     -       -       -          -      -             ``synth-sizing.rst``
+top-place-1           altmuhl_mf placement    -835     -       +36     -          -      329,697 core  ``top-place-1.rst``
+engine-route-1        mf_engine  routing      +8.1     0       +6.2    10         0      61,260 core   ``engine-route-1.rst``
+engine-route-1        mf_engine  sign-off     +18.8    0       +8.1    -          -      -             slack and electrical only
+top-route-1           altmuhl_mf routing      -1468    -2.5e6  +12.8   1          0      -             ``top-route-1.rst``
+engine-route-2        mf_engine  routing      +24.3    0       +10.9   -          0      61,298 die    M5 straps at 3.6 um
+so-engine-1           mf_engine  sign-off     +30.2    0       +9.6    -          0      60,219 core   ``so-engine-1.rst``
+top-route-2           altmuhl_mf routing      +28.5    0       +10.2   -          0      324,748 core  no rows in the channel
+flat-1                both       flat timing  +26.5    0       +9.2    -          -      -             ``flat-1.rst``
+so-top-1              altmuhl_mf sign-off     pass     0       pass    -          -      -             ``so-top-1.rst``
+so-engine-lvs2        mf_engine  LVS          -        -       -       -          -      -             placement and LVS passed
+so-engine-ir2         mf_engine  power, IR    -        -       -       -          -      -             IR 0.72% VDD, 0.75% VSS
+so-engine-2           mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   ``so-engine-2.rst``, PASS
+top-route-3           altmuhl_mf routing      +68.5    0       +13.4   2          0      -             ``top-route-3.rst``
+so-top-es6            altmuhl_mf electrical   +77.2    0       +12.5   -          -      -             no slew miss (12 before)
+flat-2                both       flat timing  +32.0    0       +9.0    -          -      -             ``flat-2.rst``
+so-top-2              altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-2.rst``, FAIL
+ir-spread-1           altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-1.rst``
+ci-2                  both       bench        -        -       -       -          -      -             mutants 29/30 and 27/30
+ci-3                  both       CI           -        -       -       -          -      -             clean clone, 37 minutes
+so-engine-3           mf_engine  sign-off     +28.9    0       +6.3    -          0      60,219 core   rebuilt, PASS as so-engine-2
+so-top-3              altmuhl_mf sign-off     +77.2    0       +12.5   -          0      324,939 core  ``so-top-3.rst``, OPEN
+ir-spread-2           altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-2.rst``, bumps
+ci-4                  both       CI           -        -       -       -          -      -             clean clone, 35 minutes
+so-top-drc2           altmuhl_mf DRC          -        -       -       -          -      -             second draw of windows, passed
+eco-1                 mf_engine  ECO          +26.9    0       +12.4   -          0      39,019 design ``eco-1.rst``, 3,003 hold buffers
+eco-1                 altmuhl_mf ECO          +70.6    0       +18.8   -          0      6,712 cells   ``eco-1.rst``, 1,754 hold buffers
+so-engine-4           mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-4.rst``, PASS
+flat-3                both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-3.rst``, func and shift
+so-top-4              altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-4.rst``, OPEN
+ir-spread-3           altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, bad feed
+wells-1               altmuhl_mf LVS          -        -       -       -          -      -             ``wells-1.rst``, 1,509 a copy
+wells-2               altmuhl_mf LVS          -        -       -       -          -      -             ``wells-2.rst``, passed
+so-top-lvs5           altmuhl_mf LVS          -        -       -       -          -      -             regular-threshold taps, passed
+so-engine-5           mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``so-engine-5.rst``, PASS
+ci-5                  both       CI           -        -       -       -          -      -             clean clone, 41 minutes
+ir-spread-4           altmuhl_mf own IR       -        -       -       -          -      -             ``ir-spread-3.rst``, as ir-spread-3
+so-top-5              altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``so-top-5.rst``, OPEN on ir only
+rel-1                 both       release bars +30.5    0       +11.9   -          0      -             ``rel-1.rst``, engine PASS
+rel-1                 both       release bars +60.6    0       +17.8   -          0      -             ``rel-1.rst``, top FAIL on ir
+ci-6                  both       CI           -        -       -       -          -      -             clean clone, 36 minutes
+so-top-ir6            altmuhl_mf power, IR    -        -       -       -          -      -             drop row tried again, 9.68%
+so-engine-6           mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.0.rst``, PASS
+so-top-6              altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.0.rst``, OPEN on ir
+rel-2                 mf_engine  release bars +30.5    0       +11.9   -          0      -             ``release-1.0.rst``, PASS
+rel-2                 altmuhl_mf release bars +60.6    0       +17.8   -          0      -             ``release-1.0.rst``, FAIL on ir
+so-engine-drc         mf_engine  DRC          -        -       -       -          -      -             seeds 2 and 3, passed
+so-top-drc3           altmuhl_mf DRC          -        -       -       -          -      -             seeds 2 and 3, passed
+ci-7                  both       CI           -        -       -       -          -      -             clean clone, 43 minutes
+g1300-triage          both       timing       -33.7    -714    +12.4   -          -      -             ``g1300-triage.rst``, 769.2 ps
+g1300-layout-1        mf_engine  ECO          +22.2    0       +12.9   -          0      61,412 die    ``g1300-layout-1.rst``
+g1300-layout-1        altmuhl_mf ECO          +28.3    0       +18.3   -          0      324,939 die   ``g1300-layout-1.rst``
+g1300-so-engine-1     mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``g1300-signoff.rst``, FAIL
+g1300-so-top-1        altmuhl_mf sign-off     -        -       -       -          -      -             stopped for memory
+g1300-flat-1          both       flat timing  +11.3    0       +3.0    -          -      -             ``g1300-signoff.rst``
+g1300-so-top-2        altmuhl_mf sign-off     -        -       -       -          -      -             stopped for memory
+g1300-so-engine-2     mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``g1300-signoff.rst``, PASS
+g1300-so-top-3        altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``g1300-signoff.rst``, ir
+g1300-ir-spread-1     altmuhl_mf own IR       -        -       -       -          -      -             1.156% VDD, 1.255% VSS
+g1300-layout-2        mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-2.rst``, dropped
+g1300-layout-2        both       flat timing  +4.9     0       -2.3    -          -      -             ``g1300-layout-2.rst``, hold
+ci-8                  both       CI           -        -       -       -          -      -             clean clone, 30 minutes, passed
+g1300-so-engine-3     mf_engine  sign-off     +25.6    0       +12.3   -          0      60,331 core   ``release-1.1.rst``, PASS
+g1300-so-top-4        altmuhl_mf sign-off     +31.2    0       +17.6   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
+g1300-rel-1           mf_engine  release bars +25.6    0       +12.3   -          0      -             ``release-1.1.rst``, PASS
+g1300-rel-1           altmuhl_mf release bars +31.2    0       +17.6   -          0      -             ``release-1.1.rst``, FAIL on ir
+rel11-so-engine       mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.1.rst``, PASS
+rel11-so-top          altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,939 core  ``release-1.1.rst``, OPEN on ir
+g1300-ir-retry        altmuhl_mf power, IR    -        -       -       -          -      -             10.00% VDD, 9.40% VSS, fault holds
+ci-10                 both       CI           -        -       -       -          -      -             failed: disk full after 253 s
+ci-11                 both       CI           -        -       -       -          -      -             clean clone, 29 minutes, passed
+flat-4                both       flat timing  +30.4    0       +12.4   -          -      -             ``flat-4.rst``, top's own reference
+g1300-layout-3        mf_engine  ECO          +4.9     0       +12.5   -          0      61,298 die    ``g1300-layout-3.rst``
+g1300-layout-3        altmuhl_mf ECO          +15.6    0       +18.1   -          0      324,939 die   ``g1300-layout-3.rst``, pins as 1.0
+g1300-so-engine-4     mf_engine  sign-off     +11.6    0       +12.1   -          0      60,219 core   ``g1300-layout-3.rst``, PASS
+g1300-so-top-5        altmuhl_mf sign-off     +17.8    0       +17.6   -          0      324,939 core  ``g1300-layout-3.rst``, OPEN on ir
+g1300-flat-2          both       flat timing  +4.9     0       +12.5   -          -      -             ``g1300-layout-3.rst``, -2.3 before
+g1300-ir-spread-2     altmuhl_mf own IR       -        -       -       -          -      -             1.103% VDD, 1.229% VSS
+patch1-1              altmuhl_mf ECO 1        +63.6    0       +18.3   -          0      559 cells     ``patch1-1.rst``, 1200 MHz
+patch1-1              altmuhl_mf ECO 1        +15.1    0       +16.6   -          0      648 cells     ``patch1-1.rst``, 1300 MHz
+patch1-flat-1         both       flat timing  +30.4    0       +12.4   -          -      -             ECO 1 at 1200 MHz
+patch1-1300-flat      both       flat timing  +4.9     0       +12.5   -          -      -             ECO 1 at 1300 MHz
+patch1-so-1           altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-signoff.rst``, stopped
+patch1-so-2           altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, FAIL
+patch1-1300-so-1      altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, ir, record
+ci-12                 both       CI           -        -       -       -          -      -             clean clone of 6198b1c, 55 min, passed
+rel12-so-engine       mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``patch1-signoff.rst``, PASS
+patch1-so-3           altmuhl_mf sign-off     -        -       -       -          -      -             killed for memory after 6 min
+patch1-1300-so-2      altmuhl_mf sign-off     +17.5    0       +16.2   -          0      324,939 core  ``patch1-signoff.rst``, OPEN on ir
+patch1-so-4           altmuhl_mf sign-off     +60.7    0       +17.7   -          0      324,939 core  ``patch1-signoff.rst``, ir only
+patch1-ir-1           altmuhl_mf power, IR    -        -       -       -          -      -             drop items open with the row
+patch1-ir             altmuhl_mf own IR       -        -       -       -          -      -             0.953% VDD, 0.932% VSS
+patch1-1300-ir        altmuhl_mf own IR       -        -       -       -          -      -             1.136% VDD, 1.229% VSS
+patch1-handoff-1      altmuhl_mf hand-off     -        -       -       -          -      -             ``release-1.2.rst``, views equal
+rel12c-try-1          both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, killed for memory
+rel12c-try-2          both       sign-off     -        -       -       -          -      -             ``release-1.2.rst``, machine restarted
+rel12d-so-engine      mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``release-1.2.rst``, PASS
+rel12d-so-top         altmuhl_mf sign-off     +60.6    0       +17.8   -          0      324,748 core  ``release-1.2.rst``, OPEN on ir
+rel12d-patch1-so      altmuhl_mf sign-off     -        -       -       -          -      -             ``release-1.2.rst``, stopped in DRC
+rel12d-1300-rel       altmuhl_mf release      -        -       -       -          -      -             ``release-1.2.rst``, stopped
+spec-1                both       simulation   -        -       -       -          -      -             ``spec-1.rst``, port figures
+patch1-1300-handoff-1 altmuhl_mf hand-off     -        -       -       -          -      -             ``release-1.2.rst``, views equal
+mend-so-engine        mf_engine  sign-off     +30.5    0       +11.9   -          0      60,219 core   ``patch1-2.rst``, PASS
+mend-1300-so-engine   mf_engine  sign-off     +11.6    0       +12.1   -          0      60,219 core   ``patch1-2.rst``, PASS
+patch1-2              altmuhl_mf ECO 1        +62.6    0       +18.5   -          0      -             ``patch1-2.rst``, mended
+patch1-2              altmuhl_mf ECO 1        +15.1    0       +18.1   -          0      -             ``patch1-2.rst``, grade
+cut-1                 altmuhl_mf bench        -        -       -       -          -      -             ``patch1-2.rst``, snapshot_cut
+ci-hold-1             mf_engine  CI check     -        -       -3.2    -          -      -             ``patch1-2.rst``, seen to fail
+ci-13                 both       CI           -        -       -       -          -      -             ``patch1-2.rst``, 49 minutes
+patch1-so-5           altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
+patch1-1300-so-3      altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
+patch1-so-6           altmuhl_mf sign-off     +60.6    0       +17.7   -          0      324,939 core  ``patch1-2.rst``, FAIL record
+patch1-1300-so-4      altmuhl_mf sign-off     +16.9    0       +17.6   -          0      324,939 core  ``patch1-2.rst``, FAIL record
+patch1-so-7           altmuhl_mf sign-off     +60.6    0       +17.7   -          0      324,939 core  ``patch1-2.rst``, OPEN on ir
+patch1-1300-so-5      altmuhl_mf sign-off     +16.9    0       +17.6   -          0      324,939 core  ``patch1-2.rst``, OPEN on ir
+patch1-handoff-2      altmuhl_mf hand-off     -        -       -       -          -      -             ``patch1-2.rst``, views
+patch1-1300-handoff-2 altmuhl_mf hand-off     -        -       -       -          -      -             ``patch1-2.rst``, views
+===================== ========== ============ ======== ======= ======= ========== ====== ============= ===================================
 
 Run ci-2 is the CI target on commit ``1b96e10``, with the bench's new tests
 for the mutants that survived so-engine-2 and so-top-2. The engine's mutant

@@ -34,35 +34,35 @@ altmuhl_mf-1300,wire_length_um,634681
 altmuhl_mf-1300-patch1,bench_cycles_per_step,5.28
 altmuhl_mf-1300-patch1,bench_short_job_latency,18
 altmuhl_mf-1300-patch1,bench_steps_per_kcycle,652
-altmuhl_mf-1300-patch1,cell_area_um2,6276.57
+altmuhl_mf-1300-patch1,cell_area_um2,6276.47
 altmuhl_mf-1300-patch1,core_area_um2,324939
 altmuhl_mf-1300-patch1,die_area_um2,324939
-altmuhl_mf-1300-patch1,excepted_endpoints,2444
+altmuhl_mf-1300-patch1,excepted_endpoints,2448
 altmuhl_mf-1300-patch1,exceptions,14
-altmuhl_mf-1300-patch1,hold_slack_ns,0.016232
+altmuhl_mf-1300-patch1,hold_slack_ns,0.017594
 altmuhl_mf-1300-patch1,max_delays_ns,15.7692
 altmuhl_mf-1300-patch1,period_ns,0.7692
-altmuhl_mf-1300-patch1,power_mw,649.336
-altmuhl_mf-1300-patch1,setup_slack_ns,0.017492
-altmuhl_mf-1300-patch1,synth_cells,30315
-altmuhl_mf-1300-patch1,timed_endpoints,41036
-altmuhl_mf-1300-patch1,wire_length_um,662255
+altmuhl_mf-1300-patch1,power_mw,649.341
+altmuhl_mf-1300-patch1,setup_slack_ns,0.016871
+altmuhl_mf-1300-patch1,synth_cells,30496
+altmuhl_mf-1300-patch1,timed_endpoints,41052
+altmuhl_mf-1300-patch1,wire_length_um,663279
 altmuhl_mf-patch1,bench_cycles_per_step,5.28
 altmuhl_mf-patch1,bench_short_job_latency,18
 altmuhl_mf-patch1,bench_steps_per_kcycle,652
-altmuhl_mf-patch1,cell_area_um2,6361.74
+altmuhl_mf-patch1,cell_area_um2,6364.29
 altmuhl_mf-patch1,core_area_um2,324939
 altmuhl_mf-patch1,die_area_um2,324939
-altmuhl_mf-patch1,excepted_endpoints,2444
+altmuhl_mf-patch1,excepted_endpoints,2448
 altmuhl_mf-patch1,exceptions,14
-altmuhl_mf-patch1,hold_slack_ns,0.01767
+altmuhl_mf-patch1,hold_slack_ns,0.017672
 altmuhl_mf-patch1,max_delays_ns,15.8333
 altmuhl_mf-patch1,period_ns,0.8333
-altmuhl_mf-patch1,power_mw,622.046
-altmuhl_mf-patch1,setup_slack_ns,0.060734
-altmuhl_mf-patch1,synth_cells,30457
-altmuhl_mf-patch1,timed_endpoints,41036
-altmuhl_mf-patch1,wire_length_um,648532
+altmuhl_mf-patch1,power_mw,622.052
+altmuhl_mf-patch1,setup_slack_ns,0.060564
+altmuhl_mf-patch1,synth_cells,30394
+altmuhl_mf-patch1,timed_endpoints,41052
+altmuhl_mf-patch1,wire_length_um,648970
 mf_engine,bench_cycles_per_step,5.28
 mf_engine,bench_short_job_latency,18
 mf_engine,bench_steps_per_kcycle,652
