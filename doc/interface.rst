@@ -344,13 +344,15 @@ A write to any configuration register of context ``c`` sets
 together, by a level request and acknowledge with the data held stable. The
 bit clears when the core has taken the values. While the core is up, at the
 rated clocks, the core takes a write's values at most 4 APB cycles after the
-write completes (3 when no earlier values of that context are still
-crossing). A write to a context whose previous values are still crossing
-waits with ``apb_pready`` low until the core has taken them, at most 4 APB
-cycles. While the core is in reset the write completes at once, and the
-values are sent when the core is up again. ``CFG_PENDING[c]`` is also set
-while the core is not up, and after either reset until the values of context
-``c`` have been sent again.
+write completes. A write to a context whose previous values are still
+crossing waits with ``apb_pready`` low until the core has taken them, at most
+4 APB cycles. After an APB reset the values of every context are sent again,
+and a write to a context waits until its values have been sent: no write
+waits past the 11th rising edge of ``apb_pclk`` after ``apb_presetn`` rises.
+While the core is in reset the write completes at once, and the values are
+sent when the core is up again. ``CFG_PENDING[c]`` is also set while the core
+is not up, and after either reset until the values of context ``c`` have been
+sent again.
 
 5.3 Status and snapshot
 -----------------------

@@ -123,6 +123,7 @@ patch1-2              altmuhl_mf ECO 1        +15.1    0       +18.1   -        
 cut-1                 altmuhl_mf bench        -        -       -       -          -      -             ``patch1-2.rst``, snapshot_cut
 ci-hold-1             mf_engine  CI check     -        -       -3.2    -          -      -             ``patch1-2.rst``, seen to fail
 ci-13                 both       CI           -        -       -       -          -      -             ``patch1-2.rst``, 49 minutes
+spec-2                altmuhl_mf simulation   -        -       -       -          -      -             ``spec-2.rst``, crossing figures
 patch1-so-5           altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-1300-so-3      altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-so-6           altmuhl_mf sign-off     +60.6    0       +17.7   -          0      324,939 core  ``patch1-2.rst``, FAIL record
