@@ -124,6 +124,10 @@ cut-1                 altmuhl_mf bench        -        -       -       -        
 ci-hold-1             mf_engine  CI check     -        -       -3.2    -          -      -             ``patch1-2.rst``, seen to fail
 ci-13                 both       CI           -        -       -       -          -      -             ``patch1-2.rst``, 49 minutes
 spec-2                altmuhl_mf simulation   -        -       -       -          -      -             ``spec-2.rst``, crossing figures
+ir-retry-top          altmuhl_mf power, IR    -        -       -       -          -      -             9.68% VDD, 9.21% VSS, fault holds
+ir-retry-1300         altmuhl_mf power, IR    -        -       -       -          -      -             10.09% VDD, 9.61% VSS, fault holds
+ir-retry-patch1       altmuhl_mf power, IR    -        -       -       -          -      -             9.68% VDD, 9.21% VSS, fault holds
+ir-retry-patch1-1300  altmuhl_mf power, IR    -        -       -       -          -      -             10.09% VDD, 9.61% VSS, fault holds
 patch1-so-5           altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-1300-so-3      altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-so-6           altmuhl_mf sign-off     +60.6    0       +17.7   -          0      324,939 core  ``patch1-2.rst``, FAIL record
@@ -256,3 +260,16 @@ with its engine held to release 1.0's core width and judged it
 are release 1.0's, flat timing meets (the hold miss of g1300-layout-2 is
 gone), the engine gave SIGNOFF PASS and the top SIGNOFF OPEN on its drop
 row alone.
+
+Runs ir-retry-top, ir-retry-1300, ir-retry-patch1 and ir-retry-patch1-1300
+tried the four tops' drop rows again with the same command (signoff 1.6d,
+``--only power,ir``, 7 cores each, two side by side) on the layouts of
+so-top-5, g1300-so-top-5, patch1-so-7 and patch1-1300-so-5
+(``signoff/reports/altmuhl_mf.ir-retry.txt``,
+``altmuhl_mf-1300.ir-retry-2.txt``, ``altmuhl_mf-patch1.ir-retry.txt`` and
+``altmuhl_mf-1300-patch1.ir-retry.txt``). Power was 622.0, 649.3, 622.1 and
+649.3 mW, and the drop 9.6766% on VDD and 9.2116% on VSS at 1200 MHz,
+10.092% and 9.6066% at 1300 MHz, at the same points as before (u_engine3
+and u_engine2), for both the released and the ECO'd tops. The command still
+draws each engine copy's current at its supply pins' centres, so the rows'
+'tool:' cause holds.
