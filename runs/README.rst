@@ -128,6 +128,7 @@ ir-retry-top          altmuhl_mf power, IR    -        -       -       -        
 ir-retry-1300         altmuhl_mf power, IR    -        -       -       -          -      -             10.09% VDD, 9.61% VSS, fault holds
 ir-retry-patch1       altmuhl_mf power, IR    -        -       -       -          -      -             9.68% VDD, 9.21% VSS, fault holds
 ir-retry-patch1-1300  altmuhl_mf power, IR    -        -       -       -          -      -             10.09% VDD, 9.61% VSS, fault holds
+ci-14                 both       CI           -        -       -       -          -      -             commit ``93b7524``, 39 minutes
 patch1-so-5           altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-1300-so-3      altmuhl_mf sign-off     -        -       -       -          -      -             ``patch1-2.rst``, stopped
 patch1-so-6           altmuhl_mf sign-off     +60.6    0       +17.7   -          0      324,939 core  ``patch1-2.rst``, FAIL record
